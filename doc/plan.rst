@@ -1,0 +1,134 @@
+Priego-SDE plan
+===============
+
+Priego-SDE matches image corners between the two eyes of a rectified stereo pair for the tracking processor of an ADAS front camera. The top level, ``priego_sde``, keeps the last 16 rows of both eyes in a band buffer of eight 512x64 SRAMs and hands each corner to one of four copies of the correlator partition, ``sde_correlator``. Each copy correlates an 8x8 left patch against 64 disparities of the right image, refines the best match to 1/16 pixel with three Lucas-Kanade steps and returns a 64-bit result. The kit is IHP SG13G2, the core clock is 120 MHz at the slow corner (1.08 V, 125 C) and the flow is our own Yosys and OpenROAD Tcl, driven by make.
+
+The ports, registers and result word are given in the interface note. This plan gives the arithmetic, the schedule and the physical plan.
+
+Arithmetic
+----------
+
+All arithmetic is integer and exact. The reference model (``model/sde_model_pkg.sv``) is the bit-accurate statement of this section.
+
+Patch and band
+~~~~~~~~~~~~~~
+
+For a corner at (x, y), the left patch L[r][c] is the left pixel at row y - 3 + r and column x - 3 + c, for r and c from 0 to 7. The x gradient uses the left columns x - 4 to x + 5. The right band covers rows y - 3 to y + 4 and columns x - 67 to x + 5. The right window of disparity d is R_d[r][c] = right pixel at row y - 3 + r, column x - 3 + c - d, for d from 0 to 63.
+
+Window sums
+~~~~~~~~~~~
+
+Over the 64 pixels of the patch:
+
+- Sl = sum L, Sll = sum L^2 (once per corner)
+- for each d: Sr = sum R_d, Srr = sum R_d^2, Slr = sum L * R_d
+
+Sl and Sr are below 2^14, the other sums below 2^22.
+
+Normalized score
+~~~~~~~~~~~~~~~~
+
+- cov = 64 Slr - Sl Sr (signed), varr = 64 Srr - Sr^2, varl = 64 Sll - Sl^2 (both at least 0, below 2^28).
+- The score is 0 where cov <= 0, varr = 0 or varl = 0.
+- Otherwise each of the three is normalized. For a positive v below 2^28, e(v) is the position of its leading one, and its 8-bit mantissa is m8(v) = v >> (e - 7) for e >= 7, else v << (7 - e), so 128 <= m8 <= 255. The reciprocal is rcp(v) = floor(65536 / m8(v)), from 257 to 512.
+- For cov, e_c = e(cov) and its 12-bit mantissa is m12 = cov >> (e_c - 11) for e_c >= 11, else cov << (11 - e_c).
+- q = (m12 * m12) >> 12, from 1,024 to 4,095.
+- w = (rcp(varl) * rcp(varr)) >> 7, from 516 to 2,048.
+- p = q * w.
+- s = 2 e_c - e(varl) - e(varr) - 5. The score is p << s for s >= 0 and p >> -s for s < 0, saturated at 65,535.
+
+The score approximates 65,536 cov^2 / (varl varr), the squared zero-mean normalized cross-correlation, with a relative error of about 1 %. Negative correlation scores zero and is never a match.
+
+Peak and uniqueness
+~~~~~~~~~~~~~~~~~~~
+
+Scores are taken in order of d from 0 to 63. The peak is the first d with the highest score. The runner-up is the highest score at a d at least two away from the peak, and 0 if there is none. The unique flag is set when peak >= min_score and 256 runner-up <= ratio * peak, with min_score and ratio from the job.
+
+A streaming form gives the same runner-up: keep the best score B at d_B, the runner-up U and the running maximum M of the scores up to d - 2. A new score s at d that exceeds B makes d the new peak and U = M. Otherwise, if d > d_B + 1, U = max(U, s).
+
+Refinement
+~~~~~~~~~~
+
+The disparity is kept in 1/16 pixel as D, starting at 16 times the peak's d. G[r][c] = L(x - 2 + c) - L(x - 4 + c) on row r, the central difference of the left image at column x - 3 + c (range -255 to 255). H = sum G^2 over the patch, once per corner.
+
+Each of three steps:
+
+- for each patch pixel, t = 16 (x - 3 + c) - D, column a = t >> 4 (arithmetic), fraction f = t & 15, and the interpolated right value I = (16 - f) * right(a) + f * right(a + 1), in 1/16 units.
+- e = I - 16 L[r][c], N = sum G * e (signed).
+- if H = 0 the step is 0; otherwise k = min(floor((4 |N| + H) / (2 H)), 16) and the step is k with the sign of N.
+- D = D + step, clamped to 0 to 1,023.
+
+The result's disparity is D after the third step. The step is the inverse-compositional Lucas-Kanade update 2 N / H rounded to the nearest 1/16 pixel, since the template gradient is G / 2 and e is scaled by 16. Its columns stay inside the band: a runs from x - 67 to x + 4.
+
+Result
+~~~~~~
+
+A correlated corner returns status MATCHED, the unique flag, D and the peak score, with x, y, parity and tag as offered.
+
+Band buffer and load schedule
+-----------------------------
+
+Each eye needs 16 rows of 128 words, so the 4,096 words of both eyes fill the eight 512x64 banks exactly. A new row goes to the next of 16 row slots, by a line counter that runs on across frame starts, so it always replaces the oldest row. Slot s lives in bank s mod 8 at address {s[3], eye, word[6:0]}, and an 8-row band uses each bank once. The dispatcher keeps the slot of row 0 of the current frame and sends the slot of row y - 3 with the job.
+
+A band is 10 right words per row, since 73 columns fit in 10 words at any alignment, and 3 left words, since 10 columns can straddle three. The copy is 8 x 13 = 104 words.
+
+The crossbar is a fixed time-division schedule. In cycle t at the SRAMs, instance i owns bank (t + 2i) mod 8, so the four instances never meet on a bank, and every bank is free every other cycle for the pixel writer. The owned bank advances by one each cycle, so an instance meets each row of its band once every 8 cycles and reads one word of it. A copy takes exactly 104 request cycles from any start. The pixel writer issues two words for every 8 beats and holds at most two, well within its four free cycles per bank in 8. In any cycle the four owned banks have one parity, so only one bank of each facing pair is read, and each pair drives a single 64-bit read bus out of its channel.
+
+Schedule and throughput
+-----------------------
+
+Every job runs on a fixed schedule, so the dispatcher can keep each instance's occupancy without a signal back. The latency from the taking edge to the result is ``LAT`` = 4,096 / ``LANES`` + 340 cycles, 596 at 16 lanes and 852 at 8. Of this, ``JOB_DELAY`` (6) brings the job to the partition pins, ``RES_DELAY`` (6) takes the result from the partition pins to the top pins, and the partition has ``PART_LAT`` = ``LAT`` - 12.
+
+.. list-table:: Partition budget at 16 lanes, cycles from ``job_valid`` at the pins
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - input register and job decode
+     - 2
+   * - copy, 104 requests at one a cycle
+     - 104
+   * - load round trip (``LOAD_DELAY``) and store write
+     - 10
+   * - correlation, 4 passes of 64 cycles back to back
+     - 256
+   * - last pass to the normalizer at one disparity every two cycles, and its pipeline
+     - 40
+   * - peak
+     - 2
+   * - three refinement steps
+     - 130
+   * - store hold, to the last refinement read
+     - at most 560 (``JOB_HOLD``)
+
+A job holds its store for at most ``JOB_HOLD`` = 4,096 / ``LANES`` + 304 cycles, and the lane array for at most ``JOB_LANE`` = 4,096 / ``LANES`` + 16. With two stores an instance takes a job every max(``JOB_LANE``, ``JOB_HOLD`` / 2) cycles: 280 at 16 lanes and 528 at 8. The four instances then give one corner every 70 block cycles at 16 lanes (1.7 million corners/s at 120 MHz, 70 x 16 = 1,120 against the limit of 1,200) and every 132 at 8 (1,056). The latency less 4,160 / ``LANES`` is 336 at 16 lanes and 332 at 8, against the limit of 380.
+
+The normalizer takes one disparity every two cycles, so the 16 sums of the last pass drain in 32 cycles. At four cycles a disparity the drain would be 64 cycles, the store hold about 590 cycles and the interval 74 block cycles, too close to the limit.
+
+The answer queue holds 16 corners. Each waits the whole latency, so it passes one answered corner per 37 cycles at 16 lanes, faster than the rated corner rate, and the source recovers after a burst.
+
+Clocks, resets and crossings
+----------------------------
+
+The core clock ``clk`` (8.333 ns) and the fabric clock ``hclk`` (16.667 ns) are asynchronous. Both are 40 ns in scan shift.
+
+- The core reset ``rst_n`` goes through ``sde_reset_sync`` and is released through the same number of flops to every instance, so all four leave reset in the same cycle. Inside the partition ``rst_n`` is registered like every port and then used as an asynchronous clear.
+- ``hresetn`` clears the fabric logic directly. Its release is synchronous to ``hclk``, as AHB requires, and is timed as such.
+- Configuration (CTRL, FRAME, THRESH) crosses from ``hclk`` to ``clk``, and STATUS, CORNERS and ANSWERED cross back, each through a four-phase request and acknowledge handshake that repeats without pause. Request and acknowledge each pass a two-stage ``sde_sync``. The data sits in copy registers with no reset that load only when a request rises, so a reset on either side never changes data that the other side may be sampling.
+- After its own reset a requester waits for a low acknowledge before it starts. A receiver that finds the request high takes the held data and acknowledges it, so neither release order nor a reset in any phase of a transfer can stop a handshake.
+- A round trip of a handshake is about 6 ``hclk`` and 6 ``clk`` cycles, some 18 core cycles. A write waits at most for the transfer in flight and then one more, so it is in force within 64 core cycles.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. Each partition has four chains, which the top wires to its chains 0 to 15 (chain 4i + k is chain k of ``u_corr``\ i). The top adds three chains of core flops (16 to 18) and one of fabric flops (19). A chain never mixes clock domains and never ends on a synchronizer's first stage. In test mode every clear net follows its reset pin, with the selection at the root of each clear net after the last reset flop, so shifting never disturbs a clear.
+
+Clock gates sit on the lane array, the normalizer, the refinement, the band-buffer capture registers of each bank and the crossbar stages of each instance. They are the kit's ``sg13g2_slgcp_1`` behind ``sde_clock_gate``, with ``scan_en`` as test enable.
+
+Timing and power budgets
+------------------------
+
+- The 512x64 bank gives read data 6.42 to 6.66 ns after its clock at the slow corner (the kit's Liberty). With a 5 % derate, 250 ps of uncertainty and the capture flop's setup, about 1.2 ns is left, so the capture register sits at the SRAM pins and the bank's clock must not arrive later than that register's.
+- The 256x64 store reads in 5.15 to 5.39 ns, which leaves about 2.5 ns, and its data is also registered at once.
+- In the partition the left-pixel broadcast and the accumulate loop are the long paths. The broadcast register is replicated for every group of four lanes, and the product is registered ahead of the accumulator so that the loop is one adder.
+- Static IR drop is shared between the levels, 1.5 % in the partition and 1.5 % at the top, since their drops add.

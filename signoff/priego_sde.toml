@@ -1,0 +1,34 @@
+include = "signoff/priego_sde.limits.toml"
+design = "designs/priego_sde.json"
+patience = 3
+
+[files]
+synth = "build/priego_sde/1_synth.v"
+odb = "build/priego_sde/6_final.odb"
+gds = "build/priego_sde/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "sde_correlator"
+lef = "build/sde_correlator/views/sde_correlator.lef"
+gds = "build/sde_correlator/6_final.gds"
+lib = { slow = "build/sde_correlator/views/sde_correlator_slow.lib", typical = "build/sde_correlator/views/sde_correlator_typ.lib", fast = "build/sde_correlator/views/sde_correlator_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/priego_sde/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/priego_sde/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
