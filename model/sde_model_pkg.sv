@@ -9,7 +9,7 @@ package sde_model_pkg;
   localparam int JUDGE_CORRELATE = 8;
 
   // NORMALIZATION HELPERS
-  function automatic int lead(input longint v);
+  function automatic int leading_one(input longint v);
     int e;
     e = 0;
     for (int i = 0; i < 63; i++) begin
@@ -22,7 +22,7 @@ package sde_model_pkg;
 
   function automatic longint mantissa(input longint v, input int bits);
     int e;
-    e = lead(v);
+    e = leading_one(v);
     if (e >= bits - 1) begin
       return v >> (e - bits + 1);
     end
@@ -55,51 +55,53 @@ package sde_model_pkg;
     q = (m12 * m12) >> 12;
     w = (rcp(varl) * rcp(varr)) >> 7;
     p = q * w;
-    s = 2 * lead(cov) - lead(varl) - lead(varr) - 5;
+    s = 2 * leading_one(cov) - leading_one(varl) - leading_one(varr) - 5;
 
+    // p is at least 528,384, so every left shift saturates.
     if (s >= 0) begin
-      p = (s > 16) ? 64'd65536 : p << s;
-    end else begin
-      p = (s < -40) ? 64'd0 : p >> -s;
+      return 16'hFFFF;
     end
+    p = p >> -s;
     return (p > 65535) ? 16'hFFFF : 16'(p);
   endfunction
 
   // WINDOW SUMS
   function automatic void left_sums(input left_t left, output logic [13:0] sl, output logic [21:0] sll);
-    int a;
-    int aa;
-    a = 0;
-    aa = 0;
+    int total;
+    int squares;
+    int value;
+    total = 0;
+    squares = 0;
     for (int r = 0; r < 8; r++) begin
       for (int c = 0; c < 8; c++) begin
-        a += int'(left[r][c+1]);
-        aa += int'(left[r][c+1]) * int'(left[r][c+1]);
+        value = int'(left[r][c+1]);
+        total += value;
+        squares += value * value;
       end
     end
-    sl = 14'(a);
-    sll = 22'(aa);
+    sl = 14'(total);
+    sll = 22'(squares);
   endfunction
 
   function automatic void window_sums(input left_t left, input right_t right, input int d, output logic [21:0] slr, output logic [13:0] sr, output logic [21:0] srr);
-    int a;
-    int aa;
-    int ab;
-    int pr;
-    a = 0;
-    aa = 0;
-    ab = 0;
+    int total;
+    int squares;
+    int products;
+    int value;
+    total = 0;
+    squares = 0;
+    products = 0;
     for (int r = 0; r < 8; r++) begin
       for (int c = 0; c < 8; c++) begin
-        pr = int'(right[r][64+c-d]);
-        a += pr;
-        aa += pr * pr;
-        ab += pr * int'(left[r][c+1]);
+        value = int'(right[r][64+c-d]);
+        total += value;
+        squares += value * value;
+        products += value * int'(left[r][c+1]);
       end
     end
-    sr = 14'(a);
-    srr = 22'(aa);
-    slr = 22'(ab);
+    sr = 14'(total);
+    srr = 22'(squares);
+    slr = 22'(products);
   endfunction
 
   // PEAK AND UNIQUENESS
@@ -128,23 +130,23 @@ package sde_model_pkg;
   // Streaming form: best, runner-up and the running maximum of the scores up to d-2.
   function automatic void peak_stream(input logic [15:0] scores [64], input logic [15:0] min_score, input logic [7:0] ratio, output int peak_d, output logic [15:0] peak_score, output logic [15:0] runner_up, output logic unique_flag);
     logic [15:0] best;
-    logic [15:0] upto;        // maximum of scores up to d-2
+    logic [15:0] running_max;  // maximum of the scores up to d-2
     logic [15:0] previous;    // score at d-1
     best = scores[0];
     peak_d = 0;
     runner_up = 16'd0;
-    upto = 16'd0;
+    running_max = 16'd0;
     previous = scores[0];
     for (int d = 1; d < 64; d++) begin
       if (scores[d] > best) begin
         best = scores[d];
         peak_d = d;
-        runner_up = upto;
+        runner_up = running_max;
       end else if (d > peak_d + 1 && scores[d] > runner_up) begin
         runner_up = scores[d];
       end
-      if (previous > upto) begin
-        upto = previous;
+      if (previous > running_max) begin
+        running_max = previous;
       end
       previous = scores[d];
     end

@@ -2,7 +2,7 @@
 package sde_scene_pkg;
   import sde_model_pkg::*;
 
-  localparam int KNOT_SHIFT = 6;        // texture knots every 4 pixels, in 1/16 pixel
+  localparam int KNOT_SPACING = 48;     // texture knots every 3 pixels, in 1/16 pixel
   localparam int KNOT_ROW_SHIFT = 2;    // and every 4 rows
   localparam int TILE_COL_SHIFT = 7;    // regions of 128 columns
   localparam int TILE_ROW_SHIFT = 5;    // by 32 rows
@@ -22,16 +22,17 @@ package sde_scene_pkg;
   endfunction
 
   // REGIONS
-  // Region kind by texture tile: seven in ten textured, one flat, two repeating every 16 pixels.
+  // Region kind by texture tile: seven in ten textured, one flat, two repeating every 12 pixels.
   function automatic region_t region(input int seed, input int row, input int u);
     int unsigned h;
     h = hash(seed + 101, u >> (TILE_COL_SHIFT + 4), row >> TILE_ROW_SHIFT) % 10;
     return (h < 7) ? TEXTURED : (h < 8) ? FLAT : REPETITIVE;
   endfunction
 
+  // Flat knots sit at one level with one in eight raised by one, so many flat patches have no variance.
   function automatic int knot(input int seed, input region_t kind, input int gx, input int gy);
     case (kind)
-      FLAT: return FLAT_LEVEL + int'(hash(seed, gx, gy) >> 30);
+      FLAT: return FLAT_LEVEL + int'(hash(seed, gx, gy) >> 29 == 7);
       REPETITIVE: return int'(hash(seed, gx & 3, gy) >> 24);
       default: return int'(hash(seed, gx, gy) >> 24);
     endcase
@@ -46,13 +47,13 @@ package sde_scene_pkg;
     int fx;
     int fy;
     kind = region(seed, row, u);
-    gx = u >> KNOT_SHIFT;
+    gx = u / KNOT_SPACING;
     gy = row >> KNOT_ROW_SHIFT;
-    fx = u & 63;
+    fx = u % KNOT_SPACING;
     fy = row & 3;
-    return ((64 - fx) * ((4 - fy) * knot(seed, kind, gx, gy) + fy * knot(seed, kind, gx, gy + 1))
+    return ((KNOT_SPACING - fx) * ((4 - fy) * knot(seed, kind, gx, gy) + fy * knot(seed, kind, gx, gy + 1))
           + fx * ((4 - fy) * knot(seed, kind, gx + 1, gy) + fy * knot(seed, kind, gx + 1, gy + 1))
-          + 128) >> 8;
+          + 2 * KNOT_SPACING) / (4 * KNOT_SPACING);
   endfunction
 
   // DISPARITY FIELD
