@@ -10,6 +10,41 @@ gds = "build/sde_correlator/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+[[timing.port]]
+name = ["rst_n", "job_valid", "job_data*", "ld_bank*", "ld_rsp_valid", "ld_rsp_data*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 5.333]
+
+[[timing.port]]
+name = ["job_error", "ld_req_valid", "ld_req_addr*", "res_valid", "res_data*"]
+modes = ["func"]
+output_ns = [0.0, 5.833]
+
+[[timing.port]]
+name = ["rst_n", "job_valid", "job_data*", "ld_bank*", "ld_rsp_valid", "ld_rsp_data*", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["job_error", "ld_req_valid", "ld_req_addr*", "res_valid", "res_data*", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sde_correlator/func.sdc"]

@@ -1,0 +1,105 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+LEVEL := sde_correlator
+THREADS := 4
+export LEVEL THREADS
+export BUILD := build/$(LEVEL)
+
+# DESIGN
+DESIGN_JSON := designs/$(LEVEL).json
+export RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
+export SDC_FILES := $(shell jq -r '.flow.sdc[]' $(DESIGN_JSON))
+export PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' $(DESIGN_JSON))
+MACROS := $(shell jq -r '.macros[]' $(DESIGN_JSON))
+export BLOCKS := $(foreach macro,$(MACROS),$(if $(wildcard designs/$(macro).json),$(macro)))
+SRAMS := $(filter-out $(BLOCKS),$(MACROS))
+
+# KIT
+# Paths from the environment's PDK_ROOT and FLOW_HOME. SRAM views come from
+# the kit's library: the flow platform's copies give A_DOUT a max_capacitance
+# of 6.4e-14 pF, which stops repair_design.
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
+  $(foreach block,$(BLOCKS),build/$(block)/views/$(block).lef)
+export SYNTH_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export LIBS_SLOW := $(SYNTH_LIBS) $(foreach block,$(BLOCKS),build/$(block)/views/$(block)_slow.lib)
+export LIBS_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
+  $(foreach block,$(BLOCKS),build/$(block)/views/$(block)_typ.lib)
+export LIBS_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
+  $(foreach block,$(BLOCKS),build/$(block)/views/$(block)_fast.lib)
+export CORNERS := slow fast
+KIT_FILES := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(LIBS_SLOW) $(LIBS_FAST)
+export DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# SYNTHESIS
+export SYNTH_DRIVER := sg13g2_buf_4
+export SYNTH_LOAD_FF := 6
+
+include flow/$(LEVEL).mk
+SETTINGS := $(filter SYNTH_% FLOORPLAN_% PDN_% ROUTE_% PLACE_% ABSTRACT_%,$(.VARIABLES))
+export $(SETTINGS)
+
+# STAGE RUNNER
+# A stage runs when the hash of its input files and settings differs from the
+# one in its stamp, never because of file dates. Arguments: stage, input files,
+# setting prefixes, command.
+settings = $(foreach prefix,$(1),$(foreach name,$(sort $(filter $(prefix)%,$(.VARIABLES))),\
+  $(if $(filter file command,$(firstword $(origin $(name)))),$(name)=$($(name)))))
+
+define run_stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/stamps
+	@hash=$$( { sha256sum $(2); echo '$(call settings,$(3)) THREADS=$(THREADS) CORNERS=$(CORNERS)'; } | sha256sum | cut -c1-64 ); \
+	if [ "$$hash" = "$$(cat $(BUILD)/stamps/$(1) 2>/dev/null)" ]; then \
+	  echo "$(LEVEL) $(1): inputs unchanged"; \
+	else \
+	  rm -f $(BUILD)/stamps/$(1); \
+	  echo "$(LEVEL) $(1): running, log in $(BUILD)/logs/$(1).log"; \
+	  start=$$(date +%s); \
+	  $(4) > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 40 $(BUILD)/logs/$(1).log; exit 1; }; \
+	  echo "$(LEVEL) $(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/$(1).log; \
+	  echo $$hash > $(BUILD)/stamps/$(1); \
+	fi
+endef
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+LAYOUT_IMAGE := klayout -zz -r flow/layout_image.py -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))"
+
+.PHONY: synth floorplan pdn place abstract blocks
+
+synth:
+	$(call run_stage,synth,flow/synth.tcl $(RTL_FILES) $(SYNTH_LIBS),SYNTH_ PERIOD_NS BLOCKS DONT_USE,\
+	  TMPDIR=/tmp yosys -c flow/synth.tcl)
+
+# The top reads each hardened block as a macro, so the block's views come
+# first, built with none of this level's settings or overrides.
+blocks:
+	@for block in $(BLOCKS); do \
+	  env -u MAKEFLAGS $(addprefix -u ,$(SETTINGS)) $(MAKE) --no-print-directory abstract LEVEL=$$block THREADS=$(THREADS) || exit 1; \
+	done
+
+floorplan: synth blocks
+	$(call run_stage,floorplan,flow/common.tcl flow/floorplan.tcl flow/$(LEVEL)_floorplan.tcl \
+	  $(BUILD)/1_synth.v $(SDC_FILES) $(KIT_FILES),FLOORPLAN_ DONT_USE,\
+	  $(OPENROAD) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call run_stage,pdn,flow/common.tcl flow/pdn.tcl $(BUILD)/2_1_floorplan.odb,PDN_,\
+	  $(OPENROAD) flow/pdn.tcl)
+
+place: pdn
+	$(call run_stage,place,flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/layout_image.py $(BUILD)/2_2_pdn.odb $(SDC_FILES) $(KIT_FILES),PLACE_ ROUTE_ DONT_USE,\
+	  $(OPENROAD) flow/place.tcl && $(LAYOUT_IMAGE) -rd def_file=$(BUILD)/3_place.def -rd image=$(BUILD)/reports/place.png)
+
+# One session for each corner: with several loaded, every view gets the slow
+# corner's clock-to-output.
+abstract: place
+	$(if $(ABSTRACT_SOURCE),,$(error $(LEVEL) is not a hardened block: no ABSTRACT_SOURCE))
+	$(call run_stage,abstract,flow/common.tcl flow/abstract.tcl $(BUILD)/$(ABSTRACT_SOURCE).odb $(SDC_FILES) $(KIT_FILES),ABSTRACT_,\
+	  for corner in slow typ fast; do CORNERS=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done)

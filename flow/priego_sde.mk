@@ -1,0 +1,32 @@
+# SYNTHESIS
+SYNTH_KEEP := sde_*
+
+# FLOORPLAN
+# Sizes in um, on the site grid (0.48) and the row grid (3.78). The width is
+# margin, bank, halo, top column, two partitions and the channel; the height
+# is two partitions and the spine.
+FLOORPLAN_DIE_WIDTH := 3771.36
+FLOORPLAN_DIE_HEIGHT := 2509.92
+FLOORPLAN_CORE_MARGIN := 9.60 7.56
+FLOORPLAN_HALO := 15
+FLOORPLAN_PARTITIONS := u_corr*
+FLOORPLAN_CHANNEL := 29.76
+FLOORPLAN_SPINE := 181.44
+FLOORPLAN_BANKS := *bank*
+FLOORPLAN_BANK_CHANNEL := 60
+FLOORPLAN_BANK_GAP := 40
+FLOORPLAN_COLUMN := 200
+
+# POWER GRID
+PDN_PIN_LAYERS := TopMetal2
+PDN_STRAPS := TopMetal1 2.2 50.4 TopMetal2 4.0 100.8
+PDN_SRAM_STRIPES := Metal5 2.0 40.0
+PDN_BLOCK_CONNECT := TopMetal1 TopMetal2
+
+# ROUTING
+ROUTE_MIN_LAYER := Metal2
+ROUTE_MAX_LAYER := Metal5
+
+# PLACEMENT
+PLACE_DENSITY := 0.62
+PLACE_SCAN_PORTS := 16:clk 17:clk 18:clk 19:hclk

@@ -1,0 +1,122 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set site_width 0.48
+set row_height 3.78
+set halo $::env(FLOORPLAN_HALO)
+
+proc width_of {inst} {
+  return [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+}
+
+proc height_of {inst} {
+  return [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+}
+
+proc place_fixed {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# PARTITIONS
+# Two rows of two, west and east apart by the plain channel, north and south
+# apart by the spine. The south row is mirrored so that both rows face the
+# spine with their pin edge. Each partition lies on the site and row grid, so
+# that its rows continue the top's.
+set partitions {}
+foreach inst [find_macros $::env(FLOORPLAN_PARTITIONS) 4] {
+  lappend partitions [list [$inst getName] $inst]
+}
+set partitions [lmap entry [lsort -dictionary -index 0 $partitions] {lindex $entry 1}]
+set partition_width [width_of [lindex $partitions 0]]
+set partition_height [height_of [lindex $partitions 0]]
+set channel $::env(FLOORPLAN_CHANNEL)
+set spine $::env(FLOORPLAN_SPINE)
+set east_x [snap [expr {$core_right - $partition_width}] $core_left $site_width]
+set west_x [snap [expr {$east_x - $channel - $partition_width}] $core_left $site_width]
+set south_y $core_bottom
+set north_y [expr {$south_y + $partition_height + $spine}]
+if {$north_y + $partition_height > $core_top + 1e-6} {
+  utl::error FLW 5 "partitions and spine need [expr {2 * $partition_height + $spine}] um, the core has [expr {$core_top - $core_bottom}]"
+}
+foreach inst $partitions x [list $west_x $east_x $west_x $east_x] y [list $north_y $north_y $south_y $south_y] \
+  orientation {R0 R0 MX MX} {
+  place_fixed $inst $x $y $orientation
+}
+
+# Nothing is placed in the channel between west and east partitions.
+set channel_left [expr {$west_x + $partition_width}]
+foreach y [list $south_y $north_y] {
+  create_blockage -region [list $channel_left $y $east_x [expr {$y + $partition_height}]]
+}
+
+# BAND BUFFER
+# Four facing pairs down the west edge: bank 2k in R0 above bank 2k+1 in MX,
+# pins toward the channel between them. The column is centred on the spine.
+set banks [dict create]
+foreach inst [find_macros $::env(FLOORPLAN_BANKS) 8] {
+  regexp {bank\D*(\d+)} [$inst getName] -> index
+  dict set banks $index $inst
+}
+set bank_height [height_of [dict get $banks 0]]
+set bank_width [width_of [dict get $banks 0]]
+set bank_channel $::env(FLOORPLAN_BANK_CHANNEL)
+set bank_gap $::env(FLOORPLAN_BANK_GAP)
+set pair_height [expr {2 * $bank_height + $bank_channel}]
+set column_height [expr {4 * $pair_height + 3 * $bank_gap}]
+set spine_middle [expr {$south_y + $partition_height + $spine / 2.0}]
+set top_y [expr {$spine_middle + $column_height / 2.0}]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set pair_top [expr {$top_y - $pair * ($pair_height + $bank_gap)}]
+  set upper_y [snap [expr {$pair_top - $bank_height}] $core_bottom $row_height]
+  set lower_y [snap [expr {$upper_y - $bank_channel - $bank_height}] $core_bottom $row_height]
+  place_fixed [dict get $banks [expr {2 * $pair}]] $core_left $upper_y R0
+  place_fixed [dict get $banks [expr {2 * $pair + 1}]] $core_left $lower_y MX
+  if {$pair == 1} {
+    set pin_gap_top $lower_y
+  } elseif {$pair == 2} {
+    set pin_gap_bottom [expr {$upper_y + $bank_height}]
+  }
+}
+dict for {index inst} $banks {
+  set_halo $inst $halo
+}
+
+# TOP COLUMN
+# The logic column between the banks and the partitions must keep the width
+# that its vertical wiring needs.
+set column_left [expr {$core_left + $bank_width + $halo}]
+if {$west_x - $column_left < $::env(FLOORPLAN_COLUMN)} {
+  utl::error FLW 6 "the top column is [format %.2f [expr {$west_x - $column_left}]] um wide, $::env(FLOORPLAN_COLUMN) wanted"
+}
+
+# PINS
+# Pixels, corners, clock and reset enter the west edge in the gap between the
+# middle bank pairs, the only place where all layers cross the column. Results
+# leave the east edge at the spine. AHB and scan come down onto the column.
+set ports {}
+foreach bterm [$block getBTerms] {
+  lappend ports [$bterm getName]
+}
+proc ports_matching {patterns} {
+  global ports
+  set matched {}
+  foreach pattern $patterns {
+    foreach port [lsort -dictionary $ports] {
+      if {[string match $pattern $port] && $port ni $matched} {
+        lappend matched $port
+      }
+    }
+  }
+  return $matched
+}
+set west_pins [ports_matching {pix_* clk rst_n crn_*}]
+set east_pins [ports_matching {res_*}]
+set north_pins [ports_matching {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hrdata* hresp \
+  scan_en test_mode scan_in* scan_out*}]
+place_edge_pins $west_pins left $pin_gap_bottom $pin_gap_top {Metal3 Metal5}
+place_edge_pins $east_pins right [expr {$south_y + $partition_height}] $north_y {Metal3 Metal5}
+place_edge_pins $north_pins top $column_left $west_x {Metal2 Metal4}

@@ -1,0 +1,31 @@
+# SYNTHESIS
+SYNTH_KEEP := corr_*
+
+# FLOORPLAN
+# Sizes in um, on the site grid (0.48) and the row grid (3.78).
+FLOORPLAN_DIE_WIDTH := 1361.28
+FLOORPLAN_DIE_HEIGHT := 1156.68
+FLOORPLAN_CORE_MARGIN := 4.80 3.78
+FLOORPLAN_HALO := 15
+FLOORPLAN_STORE_A := *store_a*
+FLOORPLAN_STORE_B := *store_b*
+FLOORPLAN_PIN_GAP_WEST := 80
+FLOORPLAN_PIN_GAP_EAST := 40
+FLOORPLAN_WEST_OUTPUTS := ld_req_*
+
+# POWER GRID
+PDN_PIN_LAYERS := TopMetal1
+PDN_STRAPS := TopMetal1 2.2 50.4
+PDN_SRAM_STRIPES := Metal5 2.0 40.0
+
+# ROUTING
+ROUTE_MIN_LAYER := Metal2
+ROUTE_MAX_LAYER := Metal5
+
+# PLACEMENT
+PLACE_DENSITY := 0.62
+PLACE_SCAN_CHAINS := 4
+
+# ABSTRACT
+# The views come from the placed partition until it is routed.
+ABSTRACT_SOURCE := 3_place
