@@ -54,8 +54,8 @@
   "bench": {
     "top": "priego_sde_tb",
     "files": [
-      "model/sde_scene_pkg.sv",
       "model/sde_model_pkg.sv",
+      "model/sde_scene_pkg.sv",
       "tb/priego_sde_tb.sv"
     ],
     "inc": [],
@@ -69,7 +69,8 @@
       "+test=answered",
       "+test=thresholds",
       "+test=registers",
-      "+test=corner_rate"
+      "+test=corner_rate",
+      "+test=wide_frame"
     ]
   },
   "spec": "doc/plan.rst",

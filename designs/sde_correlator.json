@@ -42,8 +42,8 @@
       "rtl/top/sde_ahb_regs.sv",
       "rtl/top/sde_cfg_cdc.sv",
       "rtl/top/priego_sde.sv",
-      "model/sde_scene_pkg.sv",
       "model/sde_model_pkg.sv",
+      "model/sde_scene_pkg.sv",
       "tb/priego_sde_tb.sv"
     ],
     "inc": [],
@@ -57,7 +57,8 @@
       "+test=answered",
       "+test=thresholds",
       "+test=registers",
-      "+test=corner_rate"
+      "+test=corner_rate",
+      "+test=wide_frame"
     ],
     "instance": "dut.u_corr0"
   },

@@ -171,7 +171,7 @@ An answered corner (any status other than MATCHED) has disparity, score and uniq
 Pixel port
 ----------
 
-Every beat with ``pix_valid`` high carries one left and one right pixel of the same column. The beat with ``pix_sof`` high is row 0, column 0 of a frame, and ``pix_fid`` in that beat becomes the current frame parity. A beat with ``pix_sol`` high starts the next row at column 0. Later beats of a row take the next columns. Beats at column ``FRAME.width`` or beyond are ignored. Pixels are never back-pressured.
+Every beat with ``pix_valid`` high carries one left and one right pixel of the same column. The beat with ``pix_sof`` high is row 0, column 0 of a frame, whether or not ``pix_sol`` is also high, and ``pix_fid`` in that beat becomes the current frame parity. A beat with ``pix_sol`` high starts the next row at column 0. Later beats of a row take the next columns. Beats at column ``FRAME.width`` or beyond are ignored. Pixels are written in whole words of 8 columns, so a row that ends early keeps the old contents of its unfinished word and of the words after it. Pixels are never back-pressured.
 
 Rows are written into a ring of 16 row slots that runs on across frame starts, so every new row replaces the oldest one. A row counts as complete once its pixel at column ``FRAME.width`` - 1 has been received, or once the next row has started. Let R be the number of rows of the current frame that have started. A row completion or a frame start is seen by the corner port for corners accepted 16 or more edges after the beat, and never for corners accepted before it.
 
@@ -190,7 +190,7 @@ The offered corner is judged in this order, with W = ``FRAME.width``, H = ``FRAM
 #. row y + 4 is not yet complete: the corner waits, with ``crn_ready`` low.
 #. otherwise it is correlated, once an instance can take it. Until then it waits with ``crn_ready`` low.
 
-An answered corner waits with ``crn_ready`` low while the answer queue holds ``ANSWER_DEPTH`` (16) corners. The thresholds and ``CTRL.enable`` used for a corner are those in force in the core at the edge that takes it.
+An answered corner waits with ``crn_ready`` low while the answer queue holds ``ANSWER_DEPTH`` (16) corners. A queue entry is freed when its corner leaves the queue, a few edges before its result reaches the pins. The thresholds and ``CTRL.enable`` used for a corner are those in force in the core when it is judged, one edge before the edge that takes it.
 
 Results
 -------
@@ -200,7 +200,7 @@ Every corner taken at edge k gives exactly one result, with ``res_valid`` high a
 Registers
 ---------
 
-The registers sit on ``hclk`` behind a zero-wait-state AHB-Lite slave. ``hreadyout`` is always high and ``hresp`` always OKAY. A transfer is taken in its address phase when ``hsel``, ``hready`` and ``htrans[1]`` are high. Byte, halfword and word writes update the byte lanes that ``haddr[1:0]`` and ``hsize`` select. A read returns data in its data phase, and a read right after a write to the same register returns the written value. Addresses outside the map read zero and ignore writes.
+The registers sit on ``hclk`` behind a zero-wait-state AHB-Lite slave. ``hreadyout`` is always high and ``hresp`` always OKAY. A transfer is taken in its address phase when ``hsel``, ``hready`` and ``htrans[1]`` are high. Byte, halfword and word writes update the byte lanes that ``haddr[1:0]`` and ``hsize`` select. An ``hsize`` above word writes all four lanes. A read returns the whole word in its data phase, whatever its size, and a read right after a write to the same register returns the written value. Addresses outside the map read zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +228,7 @@ The registers sit on ``hclk`` behind a zero-wait-state AHB-Lite slave. ``hreadyo
      - RW
      - [10:3] width / 8, [26:16] height
      - width 1,024, height 1,080
-     - frame size in pixels; width is a multiple of 8 from 128 to 1,024, and bits [2:0] read zero
+     - frame size in pixels; width is a multiple of 8 from 128 to 1,024, and bits [2:0] read zero. Other widths are stored as written, and results for them are not specified
    * - 0x00C
      - THRESH
      - RW
@@ -240,7 +240,7 @@ The registers sit on ``hclk`` behind a zero-wait-state AHB-Lite slave. ``hreadyo
      - RO
      - [3:0] job_error
      - 0
-     - sticky error of instance i in bit i, cleared by the core reset only
+     - sticky error of instance i in bit i, cleared by the core reset
    * - 0x014
      - CORNERS
      - RO
@@ -254,7 +254,7 @@ The registers sit on ``hclk`` behind a zero-wait-state AHB-Lite slave. ``hreadyo
      - 0
      - corners answered without correlation since the core reset
 
-Unused bits read zero. CTRL, FRAME and THRESH reach the core through a four-phase request and acknowledge handshake that repeats without pause, each transfer carrying a snapshot taken when its request rises. A write therefore takes effect for corners taken 64 or more core cycles after its data phase, and never for corners taken before it. STATUS, CORNERS and ANSWERED come back the same way and are at most 64 core cycles old when read.
+Unused bits read zero. CTRL, FRAME and THRESH reach the core through a four-phase request and acknowledge handshake that repeats without pause, each transfer carrying a snapshot taken when its request rises. A write therefore takes effect for corners taken 64 or more core cycles after its data phase, and never for corners taken before it. STATUS, CORNERS and ANSWERED come back the same way and are at most 64 core cycles old when read. After a fabric reset alone they read zero until the next transfer arrives, within 64 core cycles.
 
 Resets
 ------
@@ -281,7 +281,7 @@ Resets
      - in test mode every clear follows ``rst_n`` directly
      - in test mode every fabric clear follows ``hresetn`` directly
 
-After a core reset the core takes no corner until it has received a configuration and seen a frame start. From that frame start to the next one, every corner taken is answered STALE, since a corner held by the source across the reset cannot be told apart from one of the new frame. Correlation resumes at the second frame start after the reset. The fabric side may take an AHB transfer in the first cycle after ``hresetn`` is released.
+The power-on reset is a core reset. After a core reset the core takes no corner until it has received a configuration and seen a frame start. From that frame start to the next one, every corner taken is answered STALE, since a corner held by the source across the reset cannot be told apart from one of the new frame. Correlation resumes at the second frame start after the reset. The fabric side may take an AHB transfer in the first cycle after ``hresetn`` is released.
 
 Either side of each handshake may leave reset while the other side's request or acknowledge is high. A requester waits for the acknowledge line to be low before it starts, and a receiver that finds the request high after its reset takes the held data and acknowledges it. Neither reset alone can stop the handshakes.
 
@@ -340,5 +340,7 @@ Every partition port is registered inside the partition. Widths and edges follow
      - out
      - 1, 64
      - the result, ``PART_LAT`` edges after ``job_valid`` (584 at 16 lanes)
+
+The first load request of a job leaves the partition pins within 8 edges of its ``job_valid`` edge, so a copy ends well before a second new row could start (see "Where requests meet").
 
 A band of row slot s holds its row in bank s mod 8 at word address {s[3], eye, word[6:0]}, where word c / 8 holds columns c to c + 7 with column c mod 8 in byte c mod 8. In edge t, the instance ``u_corr``\ i owns bank (t + 2i) mod 8 at the SRAMs, and the banks of the other parity are free for the pixel writer.
