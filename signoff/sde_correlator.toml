@@ -10,6 +10,10 @@ gds = "build/sde_correlator/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The bench runs the whole top, whose band buffer uses the larger SRAM
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 [[timing.port]]
 name = ["rst_n", "job_valid", "job_data*", "ld_bank*", "ld_rsp_valid", "ld_rsp_data*"]
 modes = ["func"]

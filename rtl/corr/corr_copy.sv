@@ -127,7 +127,7 @@ module corr_copy
     end
   end
 
-  // Row of each request, held until its response arrives LOAD_DELAY edges later
+  // row of each request in flight
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_pipe <= '0;

@@ -6,7 +6,7 @@ module corr_refine (
   output logic               clock_enable,
   input  logic               start,
   input  logic               start_select,
-  input  logic [9:0]         start_x,
+  input  logic [2:0]         start_phase,    // x mod 8
   input  logic [5:0]         peak_d,
   output logic               read,
   output logic               select,
@@ -77,6 +77,7 @@ module corr_refine (
   logic [28:0]              remainder;
   logic [23:0]              field;
   logic [23:0]              difference;
+  logic                     borrow;
   logic                     fits;
   logic [4:0]               quotient;
   logic                     step_negative;
@@ -133,7 +134,7 @@ module corr_refine (
   assign rounded = {1'b0, disparity} + 11'd15;
   assign dq = start ? {1'b0, peak_d} : rounded[10:4];
   assign new_fraction = start ? 4'd0 : -disparity[3:0];
-  assign start_offset = start_x[2:0] - 3'd3;
+  assign start_offset = start_phase - 3'd3;
   assign base = {4'b1000, start ? start_offset : offset} - dq;
 
   always_ff @(posedge refine_clk or negedge rst_n) begin
@@ -213,7 +214,7 @@ module corr_refine (
     end else if (busy && count == 6'(ACC_INIT)) begin
       sum <= -($signed(28'(sgl)) <<< 4);
     end else if (accumulating) begin
-      sum <= sum + weighted_even + weighted_odd;
+      sum <= sum + 28'(weighted_even) + 28'(weighted_odd);
     end
   end
 
@@ -221,13 +222,13 @@ module corr_refine (
   // 4|N| + H is formed from N or its complement with a carry in, so no separate negation is needed
   assign negative = sum[27];
   assign flipped = negative ? ~sum[25:0] : sum[25:0];
-  assign numerator_high = {1'b0, flipped} + {5'd0, h[21:2]} + {26'd0, negative};
+  assign numerator_high = {1'b0, flipped} + {7'd0, h[21:2]} + {26'd0, negative};
 
   // Restoring division by 2H that shifts the remainder left, so each step compares a fixed
   // 24-bit field with H. The first step alone decides the cap of 16.
   assign field = remainder[28:5];
-  assign difference = field - {2'b00, h};
-  assign fits = (field >= {2'b00, h});
+  assign {borrow, difference} = {1'b0, field} - {3'b000, h};
+  assign fits = ~borrow;
 
   always_ff @(posedge refine_clk or negedge rst_n) begin
     if (!rst_n) begin

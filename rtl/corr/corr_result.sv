@@ -24,6 +24,7 @@ module corr_result
   logic                 unique_q;
   logic [9:0]           disparity_q;
   logic                 due;
+  logic [63:0]          word;
 
   // JOB TIMER
   // The age moves from the store to this timer, so the release never waits on the data
@@ -65,6 +66,16 @@ module corr_result
     end
   end
 
+  // RESULT WORD
+  always_comb begin
+    word = '0;
+    word[31:0] = corner_q;
+    word[RES_STATUS_LSB +: 3] = ST_MATCHED;
+    word[RES_UNIQUE] = unique_q;
+    word[RES_DISP_LSB +: 10] = disparity_q;
+    word[RES_SCORE_LSB +: 16] = score_q;
+  end
+
   // PIN REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,11 +83,7 @@ module corr_result
       res_data <= '0;
     end else begin
       res_valid <= due;
-      if (due) begin
-        res_data <= {2'b00, score_q, disparity_q, unique_q, ST_MATCHED, corner_q};
-      end else begin
-        res_data <= '0;
-      end
+      res_data <= due ? word : '0;
     end
   end
 

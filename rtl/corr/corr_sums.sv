@@ -3,8 +3,7 @@ module corr_sums (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     tap_valid,
-  input  logic                     tap_first_pass,
-  input  logic                     tap_last_pass,
+  input  logic                     tap_first_pass,   // otherwise the last pass
   input  logic                     tap_start,
   input  logic                     tap_end,
   input  logic [2:0][7:0]          tap_left,
@@ -63,7 +62,7 @@ module corr_sums (
   end
 
   // PRODUCTS AND LEFT SUM
-  // The first pass needs the left squares, the last pass the gradient squares
+  // squares of L or G
   assign operand = a_first_pass ? $signed({1'b0, a_pixel}) : a_gradient;
   assign square = operand * operand;
   assign gradient_pixel = a_gradient * $signed({1'b0, a_pixel});
@@ -122,7 +121,7 @@ module corr_sums (
           sgl <= 23'(b_gradient_pixel);
         end else begin
           h <= h + 22'(b_square);
-          sgl <= sgl + b_gradient_pixel;
+          sgl <= sgl + 23'(b_gradient_pixel);
         end
       end
     end

@@ -7,7 +7,7 @@ module corr_window
   input  logic                        rst_n,
   input  logic                        start,
   input  logic                        start_select,
-  input  logic [9:0]                  start_x,
+  input  logic [2:0]                  start_phase,    // x mod 8
   output logic                        lane_clock_enable,
   output logic                        read,
   output logic                        select,
@@ -22,7 +22,6 @@ module corr_window
   output logic                        hold_clock_enable,
   output logic                        tap_valid,
   output logic                        tap_first_pass,
-  output logic                        tap_last_pass,
   output logic                        tap_start,
   output logic                        tap_end,
   output logic [2:0][7:0]             tap_left,       // left pixels x-4+c to x-2+c of the row
@@ -76,15 +75,15 @@ module corr_window
   logic                     accumulate;
   logic                     last_product;
   logic                     hold_load;
-  logic                     corner_seen;
+  logic                     last_product_first_pass;
+  logic                     hold_first_pass;
   logic [2:0]               norm_wait;
-  logic                     norm_ready;
+  logic                     norm_due;
   logic                     begin_drain;
-  logic                     drain_waiting;
   logic [DRAIN_WIDTH-1:0]   drain_left;
 
   // READ SCHEDULE
-  // Each row slot of eight cycles reads the three left words first, then the right words of the pass
+  // left words, then right words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
@@ -98,12 +97,12 @@ module corr_window
     end else if (start) begin
       reading <= 1'b1;
       select <= start_select;
-      right_shift <= start_x[2:0] - 3'd2;
-      left_shift <= start_x[2:0] - 3'd4;
+      right_shift <= start_phase - 3'd2;
+      left_shift <= start_phase - 3'd4;
       slot_cycle <= '0;
       row <= '0;
       pass <= '0;
-      right_first <= 4'(8 - LANES / 8) + 4'(start_x[2:0] == 3'd2);
+      right_first <= 4'(8 - LANES / 8) + 4'(start_phase == 3'd2);
     end else if (reading) begin
       slot_cycle <= slot_cycle + 1'b1;
       if (slot_cycle == 3'd7) begin
@@ -144,7 +143,7 @@ module corr_window
   end
 
   // FUNNEL
-  // Consecutive raw words are joined and shifted to the band offset, which is fixed for the job
+  // two raw words to one aligned
   assign funnel_shift = (tag_index < 3'(LEFT_WORDS)) ? left_shift : right_shift;
   assign funnel_in = {read_data, previous};
   assign funnel = 64'(funnel_in >> {funnel_shift, 3'b000});
@@ -211,9 +210,11 @@ module corr_window
   end
 
   // One broadcast register for every four lanes keeps the fanout of each short
+  // Each copy equals left_row[1], so the flops themselves carry keep to survive merging
   for (genvar g = 0; g < REPLICAS; g++) begin : g_left
     (* keep *) logic [7:0] pixel;
 
+    (* keep *)
     always_ff @(posedge lane_clk or negedge rst_n) begin
       if (!rst_n) begin
         pixel <= '0;
@@ -259,7 +260,6 @@ module corr_window
 
   assign tap_valid = window_valid & (row_first_pass | row_last_pass);
   assign tap_first_pass = row_first_pass;
-  assign tap_last_pass = row_last_pass;
   assign tap_start = row_first & (column == 3'd0);
   assign tap_end = row_last & (column == 3'd7);
 
@@ -272,30 +272,31 @@ module corr_window
     if (!rst_n) begin
       accumulate <= 1'b0;
       last_product <= 1'b0;
+      last_product_first_pass <= 1'b0;
       hold_load <= 1'b0;
+      hold_first_pass <= 1'b0;
     end else begin
       accumulate <= pixel_valid;
       last_product <= pixel_last;
+      last_product_first_pass <= pixel_last & row_first_pass;
       hold_load <= last_product;
+      hold_first_pass <= last_product_first_pass;
     end
   end
 
   assign lane_clock_enable = tag_valid | load | window_valid | accumulate;
 
   // DRAIN TO THE NORMALIZER
-  // The first pass of a corner waits until corr_norm has had NORM_SETUP cycles for its left sums
-  assign norm_ready = corner_seen & (norm_wait == '0) & ~corner_start;
-  assign begin_drain = (hold_load | drain_waiting) & norm_ready;
+  // The first pass of a corner drains NORM_SETUP cycles after corner_start, which corr_norm needs
+  // for its left sums. Later passes drain as soon as they are held.
+  assign norm_due = (norm_wait == 3'd1);
+  assign begin_drain = (hold_load & ~hold_first_pass) | norm_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      corner_seen <= 1'b0;
       norm_wait <= '0;
-    end else if (start) begin
-      corner_seen <= 1'b0;
     end else if (corner_start) begin
-      corner_seen <= 1'b1;
-      norm_wait <= 3'(NORM_SETUP - 2);
+      norm_wait <= 3'(NORM_SETUP - 1);
     end else if (norm_wait != '0) begin
       norm_wait <= norm_wait - 1'b1;
     end
@@ -315,20 +316,13 @@ module corr_window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sums_valid <= 1'b0;
-      drain_waiting <= 1'b0;
       drain_left <= '0;
     end else begin
       sums_valid <= shift_next;
       if (begin_drain) begin
-        drain_waiting <= 1'b0;
         drain_left <= DRAIN_WIDTH'(LANES - 1);
-      end else begin
-        if (hold_load) begin
-          drain_waiting <= 1'b1;
-        end
-        if (!sums_valid && drain_left != '0) begin
-          drain_left <= drain_left - 1'b1;
-        end
+      end else if (!sums_valid && drain_left != '0) begin
+        drain_left <= drain_left - 1'b1;
       end
     end
   end

@@ -56,7 +56,6 @@ module sde_correlator
   logic                        shift_next;
   logic                        tap_valid;
   logic                        tap_first_pass;
-  logic                        tap_last_pass;
   logic                        tap_start;
   logic                        tap_end;
   logic [2:0][7:0]             tap_left;
@@ -190,7 +189,7 @@ module sde_correlator
     .rst_n            (clear_n),
     .start            (copy_done),
     .start_select     (copy_select),
-    .start_x          (store_corner[copy_select][JOB_X_LSB +: 10]),
+    .start_phase      (store_corner[copy_select][JOB_X_LSB +: 3]),
     .lane_clock_enable(lane_clock_enable),
     .read             (window_read),
     .select           (window_select),
@@ -205,7 +204,6 @@ module sde_correlator
     .hold_clock_enable(hold_clock_enable),
     .tap_valid        (tap_valid),
     .tap_first_pass   (tap_first_pass),
-    .tap_last_pass    (tap_last_pass),
     .tap_start        (tap_start),
     .tap_end          (tap_end),
     .tap_left         (tap_left),
@@ -239,7 +237,6 @@ module sde_correlator
     .rst_n         (clear_n),
     .tap_valid     (tap_valid),
     .tap_first_pass(tap_first_pass),
-    .tap_last_pass (tap_last_pass),
     .tap_start     (tap_start),
     .tap_end       (tap_end),
     .tap_left      (tap_left),
@@ -297,7 +294,7 @@ module sde_correlator
     .clock_enable  (refine_clock_enable),
     .start         (peak_done),
     .start_select  (corner_select),
-    .start_x       (store_corner[corner_select][JOB_X_LSB +: 10]),
+    .start_phase   (store_corner[corner_select][JOB_X_LSB +: 3]),
     .peak_d        (peak_d),
     .read          (refine_read),
     .select        (refine_select),
