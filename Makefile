@@ -103,3 +103,37 @@ abstract: place
 	$(if $(ABSTRACT_SOURCE),,$(error $(LEVEL) is not a hardened block: no ABSTRACT_SOURCE))
 	$(call run_stage,abstract,flow/common.tcl flow/abstract.tcl $(BUILD)/$(ABSTRACT_SOURCE).odb $(SDC_FILES) $(KIT_FILES),ABSTRACT_,\
 	  for corner in slow typ fast; do CORNERS=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done)
+
+# VERIFICATION
+MODEL_FILES := rtl/common/sde_pkg.sv model/sde_model_pkg.sv model/sde_scene_pkg.sv model/model_tb.sv
+FUNCTION_CHECKS := lock,design,bench
+CHECK_SDC := constraints/$(LEVEL)/func.sdc constraints/$(LEVEL)/shift.sdc
+
+.PHONY: model-check function check early ci
+
+model-check:
+	@mkdir -p build/model
+	verilator --binary --timing -j 2 -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module model_tb \
+	  --Mdir build/model/obj -o model_tb $(MODEL_FILES) > build/model/build.log 2>&1
+	build/model/obj/model_tb +verilator+quiet | tee build/model/run.log | tail -n 1
+	grep -q '^[0-9]* passed, 0 failed$$' build/model/run.log
+
+function:
+	signoff run signoff/sde_correlator.toml --only $(FUNCTION_CHECKS) --out build/ci/sde_correlator.function
+	signoff run signoff/priego_sde.toml --only $(FUNCTION_CHECKS) --out build/ci/priego_sde.function
+
+check: place
+	CHECK_ODB=$(BUILD)/3_place.odb CHECK_SDC="$(CHECK_SDC)" openroad -exit -no_init -threads 1 scripts/check_flow.tcl
+	CHECK_ODB=$(BUILD)/3_place.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+early:
+	$(MAKE) --no-print-directory abstract LEVEL=sde_correlator
+	$(MAKE) --no-print-directory synth LEVEL=priego_sde
+	signoff run signoff/sde_correlator.toml --early build/sde_correlator/3_place.odb --out build/ci/sde_correlator.early
+	signoff run signoff/priego_sde.toml --early build/priego_sde/1_synth.v --out build/ci/priego_sde.early
+
+ci:
+	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory check LEVEL=sde_correlator
+	$(MAKE) --no-print-directory early

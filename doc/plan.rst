@@ -132,3 +132,40 @@ Timing and power budgets
 - The 256x64 store reads in 5.15 to 5.39 ns, which leaves about 2.5 ns, and its data is also registered at once.
 - In the partition the left-pixel broadcast and the accumulate loop are the long paths. The broadcast register is replicated for every group of four lanes, and the product is registered ahead of the accumulator so that the loop is one adder.
 - Static IR drop is shared between the levels, 1.5 % in the partition and 1.5 % at the top, since their drops add.
+
+Ports, drivers and loads
+------------------------
+
+Every input of both levels is driven by ``sg13g2_buf_4`` in the SDC, standing for the repeater that the SoC or the top puts at the pin, and every output carries 5 fF, standing for the next block's first buffer. The wire beyond that buffer is inside the port budget. The top's budgets are the specification's: pixels 3.3 ns in, corners 3.8 ns in and out, results 4.5 ns out, AHB 8.3 ns in and out, all counted from the mean clock arrival at the registers. ``hresetn`` is released on an ``hclk`` edge and is timed as an AHB input, so the fabric clears are checked for recovery and removal. ``rst_n`` is asynchronous and reaches only the reset synchronizer, which is bounded by one core period. In shift mode every port has 10 ns against its own clock at 40 ns.
+
+The partition's budgets are our own. Every partition port is registered inside the partition, and the top drives or takes each one from a spine stage, so the period is split between the two sides.
+
+.. list-table:: Partition port budgets, before revision (``clk`` 8.333 ns)
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - max / min (ns)
+     - reason
+   * - ``rst_n``, ``job_valid``, ``job_data``, ``ld_bank``, ``ld_rsp_valid``, ``ld_rsp_data``
+     - in
+     - 2.5 / 0
+     - the top's spine stage has 2.5 ns to the pin, and the partition the rest of the period to its port register
+   * - ``job_error``, ``ld_req_valid``, ``ld_req_addr``, ``res_valid``, ``res_data``
+     - out
+     - 5.833 / 0
+     - the port register must reach the pin within 2.5 ns, and the top has the rest to its spine stage
+   * - ``scan_in``
+     - in
+     - 5.0 / 0
+     - chain ends are wired straight to the top's pins, 1 ns at the top pin and up to 4 ns of wire
+   * - ``scan_out``
+     - out
+     - 5.333 / 0
+     - must leave within 3 ns, for 1 ns at the top pin and 4 ns of wire
+   * - ``scan_en``, ``test_mode``
+     - in
+     - held at 0
+     - functional mode
+
+In shift mode every partition port has 20 ns, half the 40 ns period on each side of the partition edge. The budgets are revised once, after flat timing with extracted parasitics in all four contexts.

@@ -5,8 +5,8 @@ SYNTH_KEEP := sde_*
 # Sizes in um, on the site grid (0.48) and the row grid (3.78). The width is
 # margin, bank, halo, top column, two partitions and the channel; the height
 # is two partitions and the spine.
-FLOORPLAN_DIE_WIDTH := 3771.36
-FLOORPLAN_DIE_HEIGHT := 2509.92
+FLOORPLAN_DIE_WIDTH := 3392.16
+FLOORPLAN_DIE_HEIGHT := 2245.32
 FLOORPLAN_CORE_MARGIN := 9.60 7.56
 FLOORPLAN_HALO := 15
 FLOORPLAN_PARTITIONS := u_corr*

@@ -2,7 +2,7 @@
 package sde_pkg;
 
   // SIZING
-  localparam int LANES = 16;                    // disparity lanes per instance, 8 to 16
+  localparam int LANES = 8;                     // disparity lanes per instance, 8 to 16
   localparam int DISPARITIES = 64;
   localparam int PASSES = DISPARITIES / LANES;
   localparam int CORR_CYCLES = 64 * PASSES;     // lane array busy time per corner
