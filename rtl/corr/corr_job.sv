@@ -27,7 +27,7 @@ module corr_job
   logic [JOB_WIDTH-1:0]  job_data_q;
   logic [1:0]            busy;
   logic [WAIT_WIDTH-1:0] lane_wait;   // cycles until the lane array takes another band
-  logic                  lane_free;
+  logic                  lane_free;   // lane_wait is zero
   logic [1:0]            take;
 
   // PIN REGISTERS
@@ -42,7 +42,6 @@ module corr_job
   end
 
   // STORE CHOICE
-  assign lane_free = (lane_wait == '0);
   assign take[0] = job_valid_q & lane_free & ~busy[0];
   assign take[1] = job_valid_q & lane_free & busy[0] & ~busy[1];
   assign accept = take[0] | take[1];
@@ -58,6 +57,17 @@ module corr_job
       lane_wait <= WAIT_WIDTH'(JOB_LANE - 1);
     end else if (!lane_free) begin
       lane_wait <= lane_wait - 1'b1;
+    end
+  end
+
+  // The flag is set with the counter's last step, so the accept path starts at a flop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_free <= 1'b1;
+    end else if (accept) begin
+      lane_free <= 1'b0;
+    end else if (lane_wait == WAIT_WIDTH'(1)) begin
+      lane_free <= 1'b1;
     end
   end
 

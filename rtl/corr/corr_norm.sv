@@ -234,7 +234,6 @@ module corr_norm (
   logic [9:0]  left_reciprocal;
   logic [4:0]  left_exponent;
   logic        left_zero;
-  logic [11:0] mantissa5;
   logic [9:0]  right_reciprocal5;
   logic [6:0]  shift5;
   logic        zero5;
@@ -244,12 +243,10 @@ module corr_norm (
 
   always_ff @(posedge clk_stage5 or negedge rst_n) begin
     if (!rst_n) begin
-      mantissa5 <= '0;
       right_reciprocal5 <= '0;
       shift5 <= '0;
       zero5 <= 1'b0;
     end else begin
-      mantissa5 <= mantissa4;
       right_reciprocal5 <= variance_reciprocal;
       shift5 <= {1'b0, covariance_exponent4, 1'b0} - {2'b0, variance_exponent4} - {2'b0, left_exponent} - 7'd5;
       zero5 <= zero4 | left_zero;
@@ -272,37 +269,48 @@ module corr_norm (
 
   // SHARED 12X12 MULTIPLIER
   // Stage 5 squares m12 and stage 6 forms q * w, never in the same cycle.
+  // The operands are registered, m12 twice for stage 5 and q and w for
+  // stage 6, to keep the select off the multiplier path.
+  logic        clk_narrow;
   logic [11:0] narrow_a;
   logic [11:0] narrow_b;
   logic [23:0] narrow_product;
-  logic [11:0] square6;
-  logic [11:0] weight6;
+  logic [19:0] reciprocal_product;
 
-  assign narrow_a = valid6 ? square6 : mantissa5;
-  assign narrow_b = valid6 ? weight6 : mantissa5;
+  sde_clock_gate u_gate_narrow (.clk(clk), .enable(valid4 | valid5), .scan_en(scan_en), .gclk(clk_narrow));
+
+  assign reciprocal_product = left_reciprocal * right_reciprocal5;
+
+  always_ff @(posedge clk_narrow or negedge rst_n) begin
+    if (!rst_n) begin
+      narrow_a <= '0;
+      narrow_b <= '0;
+    end else if (valid4) begin
+      narrow_a <= mantissa4;
+      narrow_b <= mantissa4;
+    end else begin
+      narrow_a <= narrow_product[23:12];
+      narrow_b <= reciprocal_product[18:7];
+    end
+  end
+
   assign narrow_product = narrow_a * narrow_b;
 
   // STAGE 6 Q AND W
   // A left shift always saturates, since p is at least 1024 * 516.
-  logic [19:0] reciprocal_product;
   logic [6:0]  right_shift;
   logic [4:0]  right_shift6;
   logic        saturate6;
   logic        clear6;
 
-  assign reciprocal_product = left_reciprocal * right_reciprocal5;
   assign right_shift = 7'd0 - shift5;
 
   always_ff @(posedge clk_stage6 or negedge rst_n) begin
     if (!rst_n) begin
-      square6 <= '0;
-      weight6 <= '0;
       right_shift6 <= '0;
       saturate6 <= 1'b0;
       clear6 <= 1'b0;
     end else begin
-      square6 <= narrow_product[23:12];
-      weight6 <= reciprocal_product[18:7];
       right_shift6 <= right_shift[4:0];
       saturate6 <= ~shift5[6];
       clear6 <= zero5 | (shift5[6] & right_shift[5]);

@@ -18,6 +18,7 @@ module corr_peak (
   logic [15:0] earlier_best;  // best of the scores up to d-2
   logic [15:0] threshold;
   logic [7:0]  ratio_held;
+  logic [15:0] allowed;       // ratio times peak score over 256
   logic        last;
 
   // SEARCH
@@ -72,9 +73,21 @@ module corr_peak (
   end
 
   // UNIQUENESS
-  logic [23:0] allowed;
+  // The product is formed with every new peak, in the cycle its score is
+  // taken, so the last cycle only compares. The ratio is set at
+  // corner_start, before the corner's first score. Runner-up times 256 is at
+  // most the product exactly when the runner-up is at most its upper 16 bits.
+  logic [23:0] score_product;
 
-  assign allowed = ratio_held * peak_score;
+  assign score_product = ratio_held * score;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allowed <= '0;
+    end else if (score_valid && !corner_start && (first || higher)) begin
+      allowed <= score_product[23:8];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,7 +98,7 @@ module corr_peak (
       last <= score_valid & (disparity == 6'd63);
       done <= last;
       if (last) begin
-        unique_flag <= (peak_score >= threshold) && ({runner_up, 8'd0} <= allowed);
+        unique_flag <= (peak_score >= threshold) && (runner_up <= allowed);
       end
     end
   end
