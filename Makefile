@@ -106,7 +106,7 @@ abstract: place
 
 # VERIFICATION
 MODEL_FILES := rtl/common/sde_pkg.sv model/sde_model_pkg.sv model/sde_scene_pkg.sv model/model_tb.sv
-FUNCTION_CHECKS := lock,design,bench
+FUNCTION_CHECKS := lock,design,bench,mutants
 CHECK_SDC := constraints/$(LEVEL)/func.sdc constraints/$(LEVEL)/shift.sdc
 
 .PHONY: model-check function check early ci

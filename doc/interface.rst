@@ -323,7 +323,7 @@ Every partition port is registered inside the partition. Widths and edges follow
    * - ``job_error``
      - out
      - 1
-     - sticky, a job found no free store
+     - sticky, a job came while both stores were held or sooner than ``JOB_LANE`` after the one before; that job is dropped
    * - ``ld_bank``
      - in
      - 3

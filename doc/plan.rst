@@ -169,3 +169,27 @@ The partition's budgets are our own. Every partition port is registered inside t
      - functional mode
 
 In shift mode every partition port has 20 ns, half the 40 ns period on each side of the partition edge. The budgets are revised once, after flat timing with extracted parasitics in all four contexts.
+
+Floorplan
+---------
+
+The outlines were fixed from the first synthesis (run records r1 and r2). At 16 lanes a partition came to 43,618 cells, 2.4 times the estimate, mostly because a lane maps to about 1,550 cells. We build 8 lanes, the setting in the accepted range nearest the 18,000-cell estimate: 30,553 cells and 444,693 um2, or 502,478 um2 once every flop is a scan flop.
+
+Partition
+~~~~~~~~~
+
+- Starting utilization is the synthesized cell area with scan flops over the rows, that is the core less the two stores and their 15 um halos. At 52 % the rows need 960,000 um2, and with the top's ratio below the partition is 1,171.68 x 1,024.38 um (site grid 0.48 um, row grid 3.78 um). It measures 52.2 % to 52.4 %.
+- Store A (784.48 x 118.78 um) lies along the outer edge in R0 with its pins facing the logic. Store B lies along the spine edge in MX with its pins facing the logic. Both are pushed east, leaving 40 um at the east end of the spine edge and 317 um at the west end, against 80 um needed for the inputs.
+- Every port is on the spine edge, on Metal2 and Metal4 in bit order: the inputs and the load request (which runs back toward the crossbar) in the west gap, the results, ``job_error`` and ``scan_out`` in the east gap.
+- Signals route on Metal1 to Metal5. Power is on TopMetal1 straps (2.2 um on a 50.4 um pitch) over Metal1 rails, with Metal5 stripes across the stores' supply pins.
+
+Top
+~~~
+
+- The band buffer is a column of four facing pairs on the west edge, bank 2k in R0 above bank 2k + 1 in MX, with their pins in a channel of about 62 um between them and about 40 um between pairs. The column is about 1,900 um tall and is centred on the spine. The pixel, corner, clock and reset pins pass between the middle pairs on Metal3 and Metal5, the only place where every layer crosses the column.
+- The top column east of the banks is 200 um wide. About 310 nets pass north and south of the crossbar junction on Metal2 and Metal4 (four 64-bit read buses, the write word and the bank controls, with one read bus per facing pair). At a 0.48 um pitch on two layers and half the tracks in use they need about 150 um, and the column's own logic takes the rest.
+- The spine between the partition rows is 181.44 um high. The east instances' load, job and result buses and the merge come to about 415 horizontal nets. At a 0.42 um pitch on Metal3 and Metal5 with half the tracks in use they need about 175 um, and the spine is the next row multiple.
+- The plain channel between west and east partitions is 29.76 um, the largest site multiple within 30 um. It has about 70 horizontal tracks on each of Metal3 and Metal5 and carries nothing but the partitions' own edges.
+- The partitions form a 2x2 array: ``u_corr0`` (north-west) and ``u_corr1`` (north-east) in R0, ``u_corr2`` and ``u_corr3`` in MX, so every pin edge faces the spine. The west instances sit about 150 um from the crossbar and the east ones about 1,350 um, which sets the wire stages for all.
+- The die is 3,392.16 x 2,245.32 um, 7.62 mm2, with a ratio of 1.51: the bank column, its halo, the top column and the margins take 1,048.80 um of the width, the partitions and the channel the rest, and the two partition rows and the spine the height.
+- Power is on TopMetal1 (2.2 um on 50.4 um) and TopMetal2 (4.0 um on 100.8 um). TopMetal2 joins the partitions' TopMetal1 pins through a macro grid, and Metal5 stripes cross the banks' supply pins.

@@ -11,7 +11,11 @@ module priego_sde_tb;
   localparam int FRAME_GUARD = 128;       // least spacing of a core reset release and the next frame start
   localparam int QUEUE_MARGIN = 40;       // the answer queue may free an entry this many edges before its result
   localparam int QUEUE_SLACK = 8;
-  localparam int CORRELATE_WAIT = 1200;   // longest wait of a correlatable corner for an instance
+  localparam int CORRELATE_WAIT = JOB_HOLD + 64;   // an instance is free again at most JOB_HOLD after its last job
+  localparam int INSTANCE_INTERVAL = (JOB_LANE > JOB_HOLD / 2) ? JOB_LANE : JOB_HOLD / 2;
+  localparam int CORNER_INTERVAL = INSTANCE_INTERVAL / INSTANCES;   // rated spacing of correlated corners
+  localparam int RATED_GAP = CORNER_INTERVAL * 8 / 7;               // a source a little below the rated load
+  localparam int RESUME_CORNERS = 10;
   localparam int MAX_WORDS = 16;
   localparam int MAX_AMBIGUOUS = 6;
   localparam int REPORT_LIMIT = 30;
@@ -770,7 +774,11 @@ module priego_sde_tb;
     if (k > 2 && rst_n === 1'b0) begin
       check_reset_outputs();
     end
-    check_result(k);
+
+    // A netlist starts at random, so no output is judged before the power-up reset has acted
+    if (k > 2) begin
+      check_result(k);
+    end
     watch_pixels(k);
     if (crn_valid && !(prev_valid && !prev_take)) begin
       offered_edge = k;
@@ -1084,9 +1092,19 @@ module priego_sde_tb;
   endtask
 
   // CORNER SOURCE
-  function automatic bit make_corner(input corner_kind_t kind, output logic [31:0] corner);
+  // Rows from which a correlatable corner can be made now, if any.
+  function automatic bit valid_rows(output int low, output int high);
     int started;
     int complete;
+    started = pin_row + 1;
+    complete = pin_row + ((pin_col >= run_width - 1) ? 1 : 0);
+    low = (started - 12 + source_margin > 3) ? started - 12 + source_margin : 3;
+    high = (complete - 6 < run_height - 5) ? complete - 6 : run_height - 5;
+    return pin_frame >= source_first_frame && low <= high && sof_countdown >= source_guard;
+  endfunction
+
+  function automatic bit make_corner(input corner_kind_t kind, output logic [31:0] corner);
+    int started;
     int x;
     int y;
     int low;
@@ -1097,15 +1115,12 @@ module priego_sde_tb;
       return 1'b0;
     end
     started = pin_row + 1;
-    complete = pin_row + ((pin_col >= run_width - 1) ? 1 : 0);
     parity = pin_parity;
     x = $urandom_range(BAND_LEFT, run_width - 1 - BAND_RIGHT);
     y = $urandom_range(3, run_height - 5);
     case (kind)
       K_VALID: begin
-        low = (started - 12 + source_margin > 3) ? started - 12 + source_margin : 3;
-        high = (complete - 6 < run_height - 5) ? complete - 6 : run_height - 5;
-        if (low > high || sof_countdown < source_guard) begin
+        if (!valid_rows(low, high)) begin
           return 1'b0;
         end
         y = $urandom_range(low, high);
@@ -1165,6 +1180,14 @@ module priego_sde_tb;
     source_weight[K_TOP] = top;
     source_weight[K_BOTTOM] = bottom;
   endfunction
+
+  task automatic offer_valid_corners(input int count);
+    @(negedge clk);
+    repeat (count) begin
+      void'(queue_corner(K_VALID));
+    end
+    wait_taken();
+  endtask
 
   function automatic logic [31:0] queue_corner(input corner_kind_t kind);
     logic [31:0] corner;
@@ -1308,6 +1331,20 @@ module priego_sde_tb;
     end
   endtask
 
+  // Waits until the source has been able to offer correlatable corners for this many edges.
+  task automatic wait_correlatable(input int count);
+    int low;
+    int high;
+    int seen;
+    seen = 0;
+    while (seen < count) begin
+      @(posedge clk);
+      if (valid_rows(low, high)) begin
+        seen++;
+      end
+    end
+  endtask
+
   task automatic wait_clear_of_frame_start(input int margin);
     while (sof_countdown < margin) begin
       @(posedge clk);
@@ -1418,6 +1455,7 @@ module priego_sde_tb;
     int best_last;
     int best_count;
     int count;
+    int interval;
     cycle_budget = 48000;
     run_width = 256;
     run_height = 64;
@@ -1468,7 +1506,11 @@ module priego_sde_tb;
       $display("FIGURE latency_cycles %0d", latency_min);
     end
     if (best_count > 1) begin
-      $display("FIGURE corner_interval_cycles %0d", (best_last - best_first + best_count - 2) / (best_count - 1));
+      interval = (best_last - best_first + best_count - 2) / (best_count - 1);
+      if (interval > CORNER_INTERVAL) begin
+        fail($sformatf("sustained corners %0d edges apart, rated %0d", interval, CORNER_INTERVAL));
+      end
+      $display("FIGURE corner_interval_cycles %0d", interval);
       $display("STAT sustained window: %0d corners from edge %0d to %0d", best_count, best_first + LAT, best_last + LAT);
     end
   endtask
@@ -1492,7 +1534,7 @@ module priego_sde_tb;
     fork
       begin
         prime_frame(64);
-        stream(6, run_height, run_width, 0, 200);
+        stream(8, run_height, run_width, 0, 200);
       end
     join_none
 
@@ -1530,7 +1572,10 @@ module priego_sde_tb;
     core_reset_release(1.7);
     source_on = 1'b1;
     resumed = cyc;
-    wait_row(6, 20);
+
+    // correlation resumes at the second frame start, with twice the rated time for the corners counted
+    wait_row(6, 0);
+    wait_correlatable(2 * RESUME_CORNERS * CORNER_INTERVAL);
     pixel_stop = 1'b1;
     drain();
     closing_reads();
@@ -1539,7 +1584,7 @@ module priego_sde_tb;
     end else if (watch_status != ST_STALE) begin
       fail($sformatf("corner held across the reset answered with status %0d, expected STALE", watch_status));
     end
-    if (count_results(resumed, ST_MATCHED) < 10) begin
+    if (count_results(resumed, ST_MATCHED) < RESUME_CORNERS) begin
       fail($sformatf("only %0d corners correlated after the second reset", count_results(resumed, ST_MATCHED)));
     end
   endtask
@@ -1851,7 +1896,7 @@ module priego_sde_tb;
       if (make_corner(K_VALID, corner)) begin
         source_queue.push_back(corner);
       end
-      wait_edges(80);
+      wait_edges(RATED_GAP);
     end
     drain();
     closing_reads();
@@ -2120,6 +2165,18 @@ module priego_sde_tb;
       end
     join_none
     wait (pixel_done);
+    source_on = 1'b0;
+    wait_taken();
+
+    // flat patches right behind textured ones on every instance, so no peak may carry over
+    repeat (2) begin
+      offer_valid_corners(INSTANCES);
+      for (int i = 0; i < INSTANCES; i++) begin
+        void'(queue_corner(K_VALID));
+        source_queue[i][CRN_X_LSB +: 10] = 10'(610 + 17 * i);
+      end
+      wait_taken();
+    end
     drain();
     closing_reads();
     right_half = 0;

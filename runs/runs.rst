@@ -1,0 +1,87 @@
+Runs
+====
+
+Every figure is from the slow corner (1.08 V, 125 C) at 8.333 ns with 250 ps of setup uncertainty, 5 % derates and scan flops in, on the placed database with ideal clocks and estimated wire parasitics. Hold, global route and DRC have not been run yet at either level, so those columns say so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - die (um)
+     - cells (no buffers)
+   * - r1
+     - 3201fa3 to 2bff3e4
+     - sde_correlator, 16 lanes
+     - placement
+     - -0.132
+     - -0.602
+     - not run
+     - not run
+     - not run
+     - 1,361.28 x 1,156.68
+     - 43,432
+   * - r1
+     - 3201fa3
+     - priego_sde
+     - placement
+     - -0.164
+     - -0.834
+     - not run
+     - not run
+     - not run
+     - 3,771.36 x 2,509.92
+     - 10,052
+   * - r2
+     - f80e6cd
+     - sde_correlator, 8 lanes
+     - placement
+     - -0.123
+     - -0.520
+     - not run
+     - not run
+     - not run
+     - 1,171.68 x 1,024.38
+     - 30,553
+   * - r2
+     - f80e6cd
+     - priego_sde
+     - placement
+     - -0.024
+     - -0.024
+     - not run
+     - not run
+     - not run
+     - 3,392.16 x 2,245.32
+     - 10,093
+   * - r3
+     - 055c7c2
+     - sde_correlator, 8 lanes
+     - placement
+     - -0.111
+     - -0.789
+     - not run
+     - not run
+     - not run
+     - 1,171.68 x 1,024.38
+     - 30,579
+   * - r3
+     - 055c7c2
+     - priego_sde
+     - placement
+     - -0.024
+     - -0.024
+     - not run
+     - not run
+     - not run
+     - 3,392.16 x 2,245.32
+     - 10,093
+
+Records: ``r1_first_synthesis.rst`` (cell counts against the plan and the choice of 8 lanes), ``r2_placement.rst`` (outlines, placed timing at both levels) and ``r3_rtl_paths.rst`` (the partition's long paths cut in the RTL). The placed layouts of r3 are ``sde_correlator_place.png`` and ``priego_sde_place.png``, and its worst paths are in ``sde_correlator_place_paths.txt`` and ``priego_sde_place_paths.txt``.
