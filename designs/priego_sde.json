@@ -68,6 +68,7 @@
       "+test=short_frame",
       "+test=answered",
       "+test=thresholds",
+      "+test=ratio_boundary",
       "+test=registers",
       "+test=corner_rate",
       "+test=wide_frame"

@@ -444,9 +444,8 @@ module priego_sde_tb;
     return (frame << 21) | (row << 10) | col;
   endfunction
 
-  function automatic logic [63:0] correlate_from_store(input int frame, input logic [31:0] corner, input core_config_t values, output bit missing);
-    sde_model_pkg::left_t left;
-    sde_model_pkg::right_t right;
+  // Patch and band of a corner as its pixels were sent at the pins
+  function automatic void window_from_store(input int frame, input logic [31:0] corner, output sde_model_pkg::left_t left, output sde_model_pkg::right_t right, output bit missing);
     int x;
     int y;
     int key;
@@ -473,7 +472,34 @@ module priego_sde_tb;
         end
       end
     end
+  endfunction
+
+  function automatic logic [63:0] correlate_from_store(input int frame, input logic [31:0] corner, input core_config_t values, output bit missing);
+    sde_model_pkg::left_t left;
+    sde_model_pkg::right_t right;
+    window_from_store(frame, corner, left, right, missing);
     return sde_model_pkg::correlate(left, right, corner, values.min_score, values.ratio);
+  endfunction
+
+  // Peak and runner-up of a corner, by the model
+  function automatic void peak_from_store(input int frame, input logic [31:0] corner, output logic [15:0] peak_score, output logic [15:0] runner_up, output bit missing);
+    sde_model_pkg::left_t left;
+    sde_model_pkg::right_t right;
+    logic [15:0] scores [64];
+    logic [13:0] sl;
+    logic [21:0] sll;
+    logic [21:0] slr;
+    logic [13:0] sr;
+    logic [21:0] srr;
+    int peak_d;
+    logic unique_flag;
+    window_from_store(frame, corner, left, right, missing);
+    sde_model_pkg::left_sums(left, sl, sll);
+    for (int d = 0; d < 64; d++) begin
+      sde_model_pkg::window_sums(left, right, d, slr, sr, srr);
+      scores[d] = sde_model_pkg::score(slr, sr, srr, sl, sll);
+    end
+    sde_model_pkg::peak(scores, 16'd0, 8'd0, peak_d, peak_score, runner_up, unique_flag);
   endfunction
 
   function automatic void add_word(ref outcome_t outcome, input logic [63:0] word);
@@ -1963,6 +1989,118 @@ module priego_sde_tb;
     end
   endtask
 
+  // RUN: RATIO BOUNDARY
+  // Corners sit one step either side of the ratio in force, so each ratio bit, set or clear, decides a flag; each side goes in a burst of two per instance, to reach both stores.
+  task automatic run_ratio_boundary();
+    logic [31:0] corner_at [256];   // a corner by its boundary, the least ratio that sets its flag
+    logic [15:0] peak_at [256];
+    bit found [256];
+    logic [7:0] ratios[$];
+    logic [7:0] set_bits;
+    logic [7:0] clear_bits;
+    logic [7:0] best_ratio;
+    logic [31:0] corner;
+    logic [15:0] peak_score;
+    logic [15:0] runner_up;
+    logic [15:0] min_score;
+    logic planned [int];            // unique flag by tag
+    bit missing;
+    int boundary;
+    int gain;
+    int best_gain;
+    int checked;
+    cycle_budget = 24000;
+    run_width = 256;
+    run_height = 24;
+    start_bench();
+    write_register(REG_FRAME, {5'd0, 11'(run_height), 5'd0, 11'(run_width)});
+    wait_edges(FRAME_GUARD);
+    prime_frame(64);
+    stream(1, run_height, run_width, 0, 0);
+
+    // boundaries of the corners that stay correlatable after the frame
+    foreach (found[b]) begin
+      found[b] = 1'b0;
+    end
+    for (int y = run_height - 12; y <= run_height - 5; y++) begin
+      for (int x = BAND_LEFT; x <= run_width - 1 - BAND_RIGHT; x++) begin
+        corner = {10'd0, pin_parity, 11'(y), 10'(x)};
+        peak_from_store(pin_frame, corner, peak_score, runner_up, missing);
+        if (missing) begin
+          fail($sformatf("bench: pixels of corner %h were never sent", corner));
+        end
+        if (peak_score == 16'd0) begin
+          continue;
+        end
+        boundary = (256 * int'(runner_up) + int'(peak_score) - 1) / int'(peak_score);
+        if (boundary >= 1 && boundary <= 255 && !found[boundary]) begin
+          found[boundary] = 1'b1;
+          corner_at[boundary] = corner;
+          peak_at[boundary] = peak_score;
+        end
+      end
+    end
+
+    // ratios with a corner on each side, until every bit has been set and clear
+    set_bits = 8'h00;
+    clear_bits = 8'h00;
+    while (set_bits != 8'hFF || clear_bits != 8'hFF) begin
+      best_gain = 0;
+      best_ratio = 8'd0;
+      for (int r = 1; r <= 254; r++) begin
+        if (found[r] && found[r + 1]) begin
+          gain = $countones(8'(r) & ~set_bits) + $countones(~8'(r) & ~clear_bits);
+          if (gain > best_gain) begin
+            best_gain = gain;
+            best_ratio = 8'(r);
+          end
+        end
+      end
+      if (best_gain == 0) begin
+        fail($sformatf("bench: boundary corners leave ratio bits %b never set and %b never clear", ~set_bits, ~clear_bits));
+        break;
+      end
+      ratios.push_back(best_ratio);
+      set_bits |= best_ratio;
+      clear_bits |= ~best_ratio;
+    end
+
+    // per ratio, two corners for each store of each instance on either side of it
+    foreach (ratios[i]) begin
+      min_score = (peak_at[ratios[i]] < peak_at[ratios[i] + 1]) ? peak_at[ratios[i]] : peak_at[ratios[i] + 1];
+      write_register(REG_THRESH, {8'd0, ratios[i], min_score});
+      wait_edges(CONFIG_SEEN);
+      @(negedge clk);
+      for (int side = 0; side < 2; side++) begin
+        repeat (2 * INSTANCES) begin
+          corner = corner_at[ratios[i] + side];
+          corner[CRN_TAG_LSB +: 10] = 10'(tag_count);
+          planned[tag_count] = (side == 0);
+          tag_count++;
+          source_queue.push_back(corner);
+        end
+      end
+      $display("STAT ratio %0d with min_score %0d: corners %h and %h", ratios[i], min_score, corner_at[ratios[i]], corner_at[ratios[i] + 1]);
+      wait_taken();
+    end
+    drain();
+    closing_reads();
+
+    // the flags as planned
+    checked = 0;
+    foreach (takes[i]) begin
+      if (planned.exists(int'(takes[i].corner[CRN_TAG_LSB +: 10]))) begin
+        checked++;
+        if (!takes[i].matched || takes[i].result[RES_UNIQUE] !== planned[int'(takes[i].corner[CRN_TAG_LSB +: 10])]) begin
+          fail($sformatf("corner %h at ratio boundary: %s, expected unique %0d", takes[i].corner, describe(takes[i].result), planned[int'(takes[i].corner[CRN_TAG_LSB +: 10])]));
+        end
+      end
+    end
+    if (checked != planned.size()) begin
+      fail($sformatf("%0d of %0d boundary corners gave a result", checked, planned.size()));
+    end
+  endtask
+
   // RUN: REGISTERS
   task automatic run_registers();
     ahb_op_t ops[$];
@@ -2210,6 +2348,7 @@ module priego_sde_tb;
       "short_frame": run_short_frame();
       "answered": run_answered();
       "thresholds": run_thresholds();
+      "ratio_boundary": run_ratio_boundary();
       "registers": run_registers();
       "corner_rate": run_corner_rate();
       "wide_frame": run_wide_frame();

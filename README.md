@@ -32,7 +32,7 @@ Closed at this commit: the specification (`doc/plan.rst`, `doc/interface.rst`) a
 Open:
 
 - The design is not signed off. A whole `signoff run` of the partition at 055c7c2 passed lock, design, bench, coverage, mutants and size, and every bench run passed on the synthesized netlist from random starts; every check that needs the routed database, its netlist or the GDS failed, since clock tree, routing, GDS and views from a routed partition are not built yet. `signoff run --early` passes at both levels. The top has not had a whole run.
-- Mutants: the bench catches 28 of 30 drawn over the partition's modules and 18 of 20 in its control logic, but only 23 of 30 over the top's modules against a bar of 26; `signoff/pending` lists each survivor and what is known of it.
+- Mutants: the bench catches 28 of 30 drawn over the partition's modules and 18 of 20 in its control logic, but only 24 of 30 over the top's modules against a bar of 26; `signoff/pending` lists each survivor and what is known of it.
 - The partition still misses setup at placement by 0.111 ns on the normalizer's 14x14 multiplier and the refinement's interpolation, and the top by 0.024 ns (`runs/r3_rtl_paths.rst`).
 - `signoff/pending` lists every sign-off item that is known to fail, with its figure.
 
