@@ -43,7 +43,7 @@ export SYNTH_DRIVER := sg13g2_buf_4
 export SYNTH_LOAD_FF := 6
 
 include flow/$(LEVEL).mk
-SETTINGS := $(filter SYNTH_% FLOORPLAN_% PDN_% ROUTE_% PLACE_% ABSTRACT_%,$(.VARIABLES))
+SETTINGS := $(filter SYNTH_% FLOORPLAN_% PDN_% ROUTE_% PLACE_% CTS_% GRT_% ABSTRACT_%,$(.VARIABLES))
 export $(SETTINGS)
 
 # STAGE RUNNER
@@ -70,8 +70,9 @@ endef
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LAYOUT_IMAGE := klayout -zz -r flow/layout_image.py -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))"
+CONGESTION_IMAGE := klayout -zz -r flow/congestion_image.py -rd macros=$(BUILD)/reports/grt_macros.csv
 
-.PHONY: synth floorplan pdn place abstract blocks
+.PHONY: synth floorplan pdn place cts grt abstract blocks
 
 synth:
 	$(call run_stage,synth,flow/synth.tcl $(RTL_FILES) $(SYNTH_LIBS),SYNTH_ PERIOD_NS BLOCKS DONT_USE,\
@@ -95,7 +96,20 @@ pdn: floorplan
 
 place: pdn
 	$(call run_stage,place,flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/layout_image.py $(BUILD)/2_2_pdn.odb $(SDC_FILES) $(KIT_FILES),PLACE_ ROUTE_ DONT_USE,\
-	  $(OPENROAD) flow/place.tcl && $(LAYOUT_IMAGE) -rd def_file=$(BUILD)/3_place.def -rd image=$(BUILD)/reports/place.png)
+	  ( $(OPENROAD) flow/place.tcl && $(LAYOUT_IMAGE) -rd def_file=$(BUILD)/3_place.def -rd image=$(BUILD)/reports/place.png ))
+
+cts: place
+	$(call run_stage,cts,flow/common.tcl flow/cts.tcl $(BUILD)/3_place.odb $(SDC_FILES) $(KIT_FILES),CTS_ ROUTE_ DONT_USE,\
+	  $(OPENROAD) flow/cts.tcl)
+
+# The congestion maps come from the gui's heat map, which needs a display.
+grt: cts
+	$(call run_stage,grt,flow/common.tcl flow/grt.tcl flow/congestion_map.tcl flow/congestion_image.py \
+	  $(BUILD)/4_cts.odb $(SDC_FILES) $(KIT_FILES),GRT_ ROUTE_,\
+	  ( $(OPENROAD) flow/grt.tcl && xvfb-run -a $(OPENROAD) -gui flow/congestion_map.tcl && \
+	  for map in $(BUILD)/reports/grt_congestion*.csv; do \
+	    $(CONGESTION_IMAGE) -rd heatmap=$$map -rd image=$${map%.csv}.png || exit 1; \
+	  done ))
 
 # One session for each corner: with several loaded, every view gets the slow
 # corner's clock-to-output.

@@ -30,3 +30,14 @@ ROUTE_MAX_LAYER := Metal5
 # PLACEMENT
 PLACE_DENSITY := 0.62
 PLACE_SCAN_PORTS := 16:clk 17:clk 18:clk 19:hclk
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds clock nets too. Margins in ns.
+CTS_CLUSTER_SIZE := 8
+CTS_BUF_DISTANCE := 100
+CTS_SETUP_MARGIN := 0.1
+CTS_HOLD_MARGIN := 0.03
+
+# GLOBAL ROUTE
+# Capacity held back on each layer, most on Metal2 for pin access.
+GRT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every figure is from the slow corner (1.08 V, 125 C) at 8.333 ns with 250 ps of setup uncertainty, 5 % derates and scan flops in, on the placed database with ideal clocks and estimated wire parasitics. Hold, global route and DRC have not been run yet at either level, so those columns say so.
+Setup figures are from the slow corner (1.08 V, 125 C) at 8.333 ns with 250 ps of setup uncertainty, 5 % derates and scan flops in. Up to placement the clocks are ideal and the wire parasitics estimated from placement; r4 has a built clock tree and parasitics from the global routes, and its hold figure is at the fast corner. No run has reached detailed routing or DRC.
 
 .. list-table::
    :header-rows: 1
@@ -83,5 +83,16 @@ Every figure is from the slow corner (1.08 V, 125 C) at 8.333 ns with 250 ps of 
      - not run
      - 3,392.16 x 2,245.32
      - 10,093
+   * - r4
+     - 055c7c2
+     - sde_correlator, 8 lanes
+     - global route
+     - -0.816
+     - -16.506
+     - -0.058 (fast)
+     - 0
+     - not run
+     - 1,171.68 x 1,024.38
+     - 30,579
 
-Records: ``r1_first_synthesis.rst`` (cell counts against the plan and the choice of 8 lanes), ``r2_placement.rst`` (outlines, placed timing at both levels) and ``r3_rtl_paths.rst`` (the partition's long paths cut in the RTL). The placed layouts of r3 are ``sde_correlator_place.png`` and ``priego_sde_place.png``, and its worst paths are in ``sde_correlator_place_paths.txt`` and ``priego_sde_place_paths.txt``.
+Records: ``r1_first_synthesis.rst`` (cell counts against the plan and the choice of 8 lanes), ``r2_placement.rst`` (outlines, placed timing at both levels), ``r3_rtl_paths.rst`` (the partition's long paths cut in the RTL) and ``r4_partition_cts_grt.rst`` (the partition's clock tree and global route, with its congestion map ``sde_correlator_grt_congestion.png``). The placed layouts of r3 are ``sde_correlator_place.png`` and ``priego_sde_place.png``, and its worst paths are in ``sde_correlator_place_paths.txt`` and ``priego_sde_place_paths.txt``.

@@ -1,0 +1,42 @@
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_checkpoint 4_cts
+
+# GLOBAL ROUTE
+# Signal tracks are the floorplan's, on the cells' grid.
+set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+tee -file $reports/grt_congestion.txt -quiet {
+  global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+}
+
+save_checkpoint 5_grt
+
+# REPORTS
+estimate_parasitics -global_routing
+tee -file $reports/grt_clock.txt -quiet {report_clock_skew -setup -scenes slow -digits 3}
+tee -file $reports/grt_clock.txt -append -quiet {report_clock_skew -hold -scenes fast -digits 3}
+tee -file $reports/grt_clock.txt -append -quiet {report_clock_latency -scenes slow -digits 3}
+tee -file $reports/grt_clock.txt -append -quiet {report_clock_latency -scenes fast -digits 3}
+tee -file $reports/grt_setup.txt -quiet {
+  report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3
+}
+tee -file $reports/grt_hold.txt -quiet {
+  report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3
+}
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+set report [open $reports/grt_summary.txt w]
+puts $report [format "worst setup slack, slow  %.3f ns" [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
+puts $report [format "total negative slack     %.3f ns" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
+puts $report [format "worst hold slack, fast   %.3f ns" [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
+puts $report [format "total hold violation     %.3f ns" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
+close $report
+tee -file $reports/grt_summary.txt -append -quiet {
+  report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators
+}

@@ -34,6 +34,7 @@ Open:
 - The design is not signed off. A whole `signoff run` of the partition at 055c7c2 passed lock, design, bench, coverage, mutants and size, and every bench run passed on the synthesized netlist from random starts; every check that needs the routed database, its netlist or the GDS failed, since clock tree, routing, GDS and views from a routed partition are not built yet. `signoff run --early` passes at both levels. The top has not had a whole run.
 - Mutants: the bench catches 28 of 30 drawn over the partition's modules and 18 of 20 in its control logic, but only 24 of 30 over the top's modules against a bar of 26; `signoff/pending` lists each survivor and what is known of it.
 - The partition still misses setup at placement by 0.111 ns on the normalizer's 14x14 multiplier and the refinement's interpolation, and the top by 0.024 ns (`runs/r3_rtl_paths.rst`).
+- The partition's clock tree meets setup (+0.103 ns) and hold (+0.030 ns), and its global route has no overflow, but after global route setup misses by 0.816 ns on the refinement's interpolation and the peak unit's ratio product, and hold by 0.058 ns at the band stores' data pins (`runs/r4_partition_cts_grt.rst`). The top has not had its clock tree or global route, so the top column's congestion (R10) is not yet known.
 - `signoff/pending` lists every sign-off item that is known to fail, with its figure.
 
 ## Use
@@ -41,7 +42,7 @@ Open:
 The project needs the machine's `signoff` command (the sign-off tool), Yosys with read_slang, OpenROAD, Verilator, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`; `.ci/run` installs the Debian packages the flow calls (jq, xvfb).
 
 - `make ci` is the test command: the model check, `signoff run --only lock,design,bench,mutants` at both levels, the partition through placement with `scripts/check_flow.tcl` and `scripts/check_floorplan.tcl`, and `signoff run --early` on the placed partition and the synthesized top.
-- `make synth|floorplan|pdn|place LEVEL=sde_correlator` (or `LEVEL=priego_sde`) runs the flow stage by stage into `build/LEVEL`; a stage reruns when the content of its inputs changes. `make abstract LEVEL=sde_correlator` writes the partition's LEF and its Liberty models at slow, typical and fast.
+- `make synth|floorplan|pdn|place|cts|grt LEVEL=sde_correlator` (or `LEVEL=priego_sde`) runs the flow stage by stage into `build/LEVEL`; a stage reruns when the content of its inputs changes. `make abstract LEVEL=sde_correlator` writes the partition's LEF and its Liberty models at slow, typical and fast.
 - `scripts/test_checks.sh LEVEL FOLDER` plants the damage in `tests/cases/` into copies of a placed database and expects each check to fail. It takes about 35 minutes at the partition and is run outside CI.
 
 ## Layout of the repository
