@@ -13,12 +13,15 @@ module corr_peak (
   output logic        unique_flag
 );
 
-  logic [5:0]  disparity;     // d of the next score
+  logic [5:0]  disparity;          // d of the next score
   logic [15:0] runner_up;
-  logic [15:0] earlier_best;  // best of the scores up to d-2
+  logic [15:0] earlier_best;       // best of the scores up to d-2
   logic [15:0] threshold;
   logic [7:0]  ratio_held;
-  logic [15:0] allowed;       // ratio times peak score over 256
+  logic [15:0] score_low_product;  // ratio times the low byte of the score
+  logic [7:0]  peak_low_part;      // its upper byte for the peak score
+  logic [15:0] peak_high_part;     // ratio times the high byte of the peak score
+  logic [15:0] allowed;            // ratio times peak score over 256
   logic        last;
 
   // SEARCH
@@ -73,21 +76,25 @@ module corr_peak (
   end
 
   // UNIQUENESS
-  // The product is formed with every new peak, in the cycle its score is
-  // taken, so the last cycle only compares. The ratio is set at
-  // corner_start, before the corner's first score. Runner-up times 256 is at
-  // most the product exactly when the runner-up is at most its upper 16 bits.
-  logic [23:0] score_product;
-
-  assign score_product = ratio_held * score;
+  // The product is split by score byte. Each half is formed with every new
+  // peak, in the cycle its score is taken, and the halves are added in the
+  // last cycle, so a 64th score that is the new peak still counts. The ratio
+  // is set at corner_start, before the corner's first score. Runner-up times
+  // 256 is at most the product exactly when the runner-up is at most its
+  // upper 16 bits.
+  assign score_low_product = ratio_held * score[7:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      allowed <= '0;
+      peak_low_part <= '0;
+      peak_high_part <= '0;
     end else if (score_valid && !corner_start && (first || higher)) begin
-      allowed <= score_product[23:8];
+      peak_low_part <= score_low_product[15:8];
+      peak_high_part <= ratio_held * score[15:8];
     end
   end
+
+  assign allowed = peak_high_part + {8'd0, peak_low_part};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

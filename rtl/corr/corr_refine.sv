@@ -23,16 +23,16 @@ module corr_refine (
 );
 
   // STEP SCHEDULE
-  localparam int STEP_CYCLES = 46;
+  localparam int STEP_CYCLES = 47;
   localparam int PAIR_FIRST = 4;          // first pixel pair, one cycle after the first row is aligned
   localparam int PAIR_LAST = 35;
-  localparam int ACC_INIT = 5;
-  localparam int ACC_LAST = 37;
-  localparam int NUMERATOR = 38;
-  localparam int DIVIDE_FIRST = 39;
-  localparam int DIVIDE_LAST = 43;
-  localparam int UPDATE = 44;
-  localparam int PARAMETERS = 45;
+  localparam int ACC_INIT = 6;
+  localparam int ACC_LAST = 38;
+  localparam int NUMERATOR = 39;
+  localparam int DIVIDE_FIRST = 40;
+  localparam int DIVIDE_LAST = 44;
+  localparam int UPDATE = 45;
+  localparam int PARAMETERS = 46;
   localparam int LAST_READ = 29;
 
   logic                     busy;
@@ -43,6 +43,7 @@ module corr_refine (
   logic                     reading;
   logic                     row_aligned;
   logic                     pair;
+  logic                     interpolating;
   logic                     product_stage;
   logic                     accumulating;
   logic                     dividing;
@@ -58,16 +59,21 @@ module corr_refine (
   logic [127:0]             funnel_in;
   logic [8:0][7:0]          pixels;
   logic                     pixel_shift;
-  logic signed [8:0]        diff_even;
-  logic signed [8:0]        diff_odd;
-  logic signed [13:0]       slope_even;
-  logic signed [13:0]       slope_odd;
-  logic signed [13:0]       interp_even_full;
-  logic signed [13:0]       interp_odd_full;
+  logic [4:0]               left_weight;   // 16 - f
+  logic [11:0]              left_even;
+  logic [11:0]              left_odd;
+  logic [11:0]              right_even;
+  logic [11:0]              right_odd;
+  logic [11:0]              left_even_q;
+  logic [11:0]              left_odd_q;
+  logic [11:0]              right_even_q;
+  logic [11:0]              right_odd_q;
   logic [11:0]              interp_even;
   logic [11:0]              interp_odd;
   logic signed [8:0]        gradient_even_q;
   logic signed [8:0]        gradient_odd_q;
+  logic signed [8:0]        interp_gradient_even;
+  logic signed [8:0]        interp_gradient_odd;
   logic signed [20:0]       weighted_even;
   logic signed [20:0]       weighted_odd;
   logic signed [27:0]       sum;           // N of the step
@@ -123,7 +129,8 @@ module corr_refine (
   assign read_addr = {count[4:2], first_word + {3'd0, count[0]}};
   assign row_aligned = reading & (count[1:0] == 2'd3);
   assign pair = busy & (count >= 6'(PAIR_FIRST)) & (count <= 6'(PAIR_LAST));
-  assign product_stage = busy & (count >= 6'(PAIR_FIRST + 1)) & (count <= 6'(PAIR_LAST + 1));
+  assign interpolating = busy & (count >= 6'(PAIR_FIRST + 1)) & (count <= 6'(PAIR_LAST + 1));
+  assign product_stage = busy & (count >= 6'(PAIR_FIRST + 2)) & (count <= 6'(PAIR_LAST + 2));
   assign accumulating = busy & (count >= 6'(ACC_INIT + 1)) & (count <= 6'(ACC_LAST));
   assign dividing = busy & (count >= 6'(DIVIDE_FIRST)) & (count <= 6'(DIVIDE_LAST));
   assign gradient_shift = pair;
@@ -175,24 +182,43 @@ module corr_refine (
   end
 
   // INTERPOLATION
-  assign diff_even = $signed({1'b0, pixels[1]}) - $signed({1'b0, pixels[0]});
-  assign diff_odd = $signed({1'b0, pixels[2]}) - $signed({1'b0, pixels[1]});
-  assign slope_even = $signed({1'b0, fraction}) * diff_even;
-  assign slope_odd = $signed({1'b0, fraction}) * diff_odd;
-  assign interp_even_full = $signed({2'b00, pixels[0], 4'b0000}) + slope_even;
-  assign interp_odd_full = $signed({2'b00, pixels[1], 4'b0000}) + slope_odd;
+  // Both weighted pixels are taken with the pair and added a cycle later.
+  // Each lies in 0 to 4080, and so does their sum I.
+  assign left_weight = 5'd16 - {1'b0, fraction};
+  assign left_even = left_weight * pixels[0];
+  assign left_odd = left_weight * pixels[1];
+  assign right_even = fraction * pixels[1];
+  assign right_odd = fraction * pixels[2];
+
+  always_ff @(posedge refine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_even_q <= '0;
+      left_odd_q <= '0;
+      right_even_q <= '0;
+      right_odd_q <= '0;
+      gradient_even_q <= '0;
+      gradient_odd_q <= '0;
+    end else if (pair) begin
+      left_even_q <= left_even;
+      left_odd_q <= left_odd;
+      right_even_q <= right_even;
+      right_odd_q <= right_odd;
+      gradient_even_q <= gradient_even;
+      gradient_odd_q <= gradient_odd;
+    end
+  end
 
   always_ff @(posedge refine_clk or negedge rst_n) begin
     if (!rst_n) begin
       interp_even <= '0;
       interp_odd <= '0;
-      gradient_even_q <= '0;
-      gradient_odd_q <= '0;
-    end else if (pair) begin
-      interp_even <= interp_even_full[11:0];
-      interp_odd <= interp_odd_full[11:0];
-      gradient_even_q <= gradient_even;
-      gradient_odd_q <= gradient_odd;
+      interp_gradient_even <= '0;
+      interp_gradient_odd <= '0;
+    end else if (interpolating) begin
+      interp_even <= left_even_q + right_even_q;
+      interp_odd <= left_odd_q + right_odd_q;
+      interp_gradient_even <= gradient_even_q;
+      interp_gradient_odd <= gradient_odd_q;
     end
   end
 
@@ -202,8 +228,8 @@ module corr_refine (
       weighted_even <= '0;
       weighted_odd <= '0;
     end else if (product_stage) begin
-      weighted_even <= gradient_even_q * $signed({1'b0, interp_even});
-      weighted_odd <= gradient_odd_q * $signed({1'b0, interp_odd});
+      weighted_even <= interp_gradient_even * $signed({1'b0, interp_even});
+      weighted_odd <= interp_gradient_odd * $signed({1'b0, interp_odd});
     end
   end
 
