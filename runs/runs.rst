@@ -94,5 +94,38 @@ Setup figures are from the slow corner (1.08 V, 125 C) at 8.333 ns with 250 ps o
      - not run
      - 1,171.68 x 1,024.38
      - 30,579
+   * - r5
+     - 651337d
+     - sde_correlator, 8 lanes
+     - placement
+     - -0.045
+     - -0.374
+     - not run
+     - not run
+     - not run
+     - 1,171.68 x 1,024.38
+     - 31,139
+   * - r5
+     - 651337d
+     - sde_correlator, 8 lanes
+     - global route
+     - -0.657
+     - -14.616
+     - -0.127 (fast)
+     - 0
+     - not run
+     - 1,171.68 x 1,024.38
+     - 31,139
+   * - r5
+     - 651337d
+     - priego_sde
+     - placement
+     - -0.024
+     - -0.024
+     - not run
+     - not run
+     - not run
+     - 3,392.16 x 2,245.32
+     - 10,093
 
-Records: ``r1_first_synthesis.rst`` (cell counts against the plan and the choice of 8 lanes), ``r2_placement.rst`` (outlines, placed timing at both levels), ``r3_rtl_paths.rst`` (the partition's long paths cut in the RTL) and ``r4_partition_cts_grt.rst`` (the partition's clock tree and global route, with its congestion map ``sde_correlator_grt_congestion.png``). The placed layouts of r3 are ``sde_correlator_place.png`` and ``priego_sde_place.png``, and its worst paths are in ``sde_correlator_place_paths.txt`` and ``priego_sde_place_paths.txt``.
+Records: ``r1_first_synthesis.rst`` (cell counts against the plan and the choice of 8 lanes), ``r2_placement.rst`` (outlines, placed timing at both levels), ``r3_rtl_paths.rst`` (the partition's long paths cut in the RTL) ``r4_partition_cts_grt.rst`` (the partition's clock tree and global route) and ``r5_two_cycle_paths.rst`` (two more paths over two cycles, the partition again through global route). The partition's placed layout ``sde_correlator_place.png``, congestion map ``sde_correlator_grt_congestion.png`` and worst paths ``sde_correlator_place_paths.txt`` and ``sde_correlator_grt_paths.txt`` are from r5; the top's ``priego_sde_place.png`` and ``priego_sde_place_paths.txt`` are from r5 too.
