@@ -178,7 +178,7 @@ The outlines were fixed from the first synthesis (run records r1 and r2). At 16 
 Partition
 ~~~~~~~~~
 
-- Starting utilization is the synthesized cell area with scan flops over the rows, that is the core less the two stores and their 15 um halos. At 52 % the rows need 960,000 um2, and with the top's ratio below the partition is 1,171.68 x 1,024.38 um (site grid 0.48 um, row grid 3.78 um). It measures 52.2 % to 52.4 %.
+- Starting utilization is the synthesized cell area with scan flops over the rows, that is the core less the two stores and their 15 um halos. At 52 % the rows need 960,000 um2, and with the top's ratio below the partition is 1,171.68 x 1,024.38 um (site grid 0.48 um, row grid 3.78 um). It measured 52.4 % at the first placement at 8 lanes and 53.3 % once the refinement gained its pipeline stage, within the 2 points we allow before the outline is redrawn.
 - Store A (784.48 x 118.78 um) lies along the outer edge in R0 with its pins facing the logic. Store B lies along the spine edge in MX with its pins facing the logic. Both are pushed east, leaving 40 um at the east end of the spine edge and 317 um at the west end, against 80 um needed for the inputs.
 - Every port is on the spine edge, on Metal2 and Metal4 in bit order: the inputs and the load request (which runs back toward the crossbar) in the west gap, the results, ``job_error`` and ``scan_out`` in the east gap.
 - Signals route on Metal1 to Metal5. Power is on TopMetal1 straps (2.2 um on a 50.4 um pitch) over Metal1 rails, with Metal5 stripes across the stores' supply pins.

@@ -6,7 +6,7 @@ The two setup groups that r4 left after global route were both logic that the RT
 - ``corr_refine`` registers the two interpolation products, (16 - f) times one pixel and f times the next, and adds them in the following cycle. Each refinement step takes 47 cycles instead of 46. The result still leaves at ``PART_LAT``, and the store is released by cycle 788 of ``JOB_HOLD`` (816) at 8 lanes.
 - ``corr_peak`` registers ratio times each byte of a new peak score, two 8x8 products, and adds them in the last cycle before the compare, so no multiply follows a score's arrival.
 
-The bench gives the same results and figures as before (latency 852, 132 block cycles per corner), the old and new units agree over 400,000 cycles of random input, and a 16-lane build passes every bench run. The partition grows to 31,139 cells (4,059 flops).
+The bench gives the same results and figures as before (latency 852, 132 block cycles per corner), the old and new units agree over 400,000 cycles of random input, and a 16-lane build passes every bench run. The partition grows to 31,139 cells (4,059 flops), and its starting utilization to 53.3 %.
 
 .. list-table::
    :header-rows: 1

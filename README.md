@@ -18,7 +18,7 @@ Figures are from commit 651337d (8 lanes, run r5) unless the row says otherwise.
 | latency, one value for every corner | fixed | 852 cycles | bench, every run |
 | placed setup WNS, partition (slow, 8.333 ns, OCV 5 %, 250 ps) | no worse than -0.42 ns at placement | -0.045 ns (TNS -0.374) | r5 |
 | placed setup WNS, top | no worse than -0.42 ns at placement | -0.024 ns (TNS -0.024) | r5 |
-| partition starting utilization | 52 % | 52.2 % (check_floorplan), 52.4 % (flow report) | r5 |
+| partition starting utilization | 52 % | 53.2 % (check_floorplan), 53.3 % (flow report) | r5 |
 | top outline ratio | about 1.5 | 3,392.16 x 2,245.32 um, 1.51 | r5 |
 | plain channel | at most 30 um | 29.76 um | r5 |
 | partition cells (planned 18,000) | 1.5 x 36,000 | 31,139 | r5 |
