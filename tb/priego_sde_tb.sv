@@ -1351,6 +1351,20 @@ module priego_sde_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  function automatic logic [31:0] frame_word();
+    return {5'd0, 11'(run_height), 5'd0, 11'(run_width)};
+  endfunction
+
+  // Fresh resets, the run's frame size, and time for it to reach the core
+  task automatic open_run(input int budget, input int width, input int height);
+    cycle_budget = budget;
+    run_width = width;
+    run_height = height;
+    start_bench();
+    write_register(REG_FRAME, frame_word());
+    wait_edges(FRAME_GUARD);
+  endtask
+
   task automatic wait_row(input int frame, input int row);
     while (pin_frame < frame || (pin_frame == frame && pin_row < row)) begin
       @(posedge clk);
@@ -1482,12 +1496,7 @@ module priego_sde_tb;
     int best_count;
     int count;
     int interval;
-    cycle_budget = 48000;
-    run_width = 256;
-    run_height = 64;
-    start_bench();
-    write_register(REG_FRAME, {5'd0, 11'(run_height), 5'd0, 11'(run_width)});
-    wait_edges(FRAME_GUARD);
+    open_run(48000, 256, 64);
     set_weights(1, 0, 0, 0, 0, 0, 0);
     source_margin = 3;
     source_guard = 1000;
@@ -1547,12 +1556,7 @@ module priego_sde_tb;
     logic [31:0] value;
     int resumed;
     int special_tag;
-    cycle_budget = 36000;
-    run_width = 128;
-    run_height = 24;
-    start_bench();
-    write_register(REG_FRAME, {5'd0, 11'(run_height), 5'd0, 11'(run_width)});
-    wait_edges(FRAME_GUARD);
+    open_run(36000, 128, 24);
     set_weights(6, 0, 2, 0, 0, 0, 0);
     source_margin = 3;
     source_guard = 500;
@@ -1660,12 +1664,7 @@ module priego_sde_tb;
     extremes[0] = 32'h00FF_FFFF;
     extremes[1] = 32'h00FF_0000;
     delays = '{0, 5, 11, 17, 23, 31};
-    cycle_budget = 45000;
-    run_width = 128;
-    run_height = 20;
-    start_bench();
-    write_register(REG_FRAME, {5'd0, 11'(run_height), 5'd0, 11'(run_width)});
-    wait_edges(FRAME_GUARD);
+    open_run(45000, 128, 20);
     set_weights(1, 0, 0, 0, 0, 0, 0);
     source_margin = 3;
     source_guard = 400;
@@ -1707,7 +1706,7 @@ module priego_sde_tb;
     tag_count++;
     watch_tag = special_tag;
     wait_taken();
-    write_register(REG_FRAME, {5'd0, 11'(run_height), 5'd0, 11'(run_width)});
+    write_register(REG_FRAME, frame_word());
     source_on = 1'b1;
     wait_edges(LAT + 8);
     if (!watch_seen || watch_status != ST_PARITY) begin
@@ -1815,12 +1814,7 @@ module priego_sde_tb;
 
   task automatic run_short_frame();
     int late_rows;
-    cycle_budget = 30000;
-    run_width = 128;
-    run_height = 37;
-    start_bench();
-    write_register(REG_FRAME, {5'd0, 11'(run_height), 5'd0, 11'(run_width)});
-    wait_edges(FRAME_GUARD);
+    open_run(30000, 128, 37);
     set_weights(8, 0, 0, 0, 0, 0, 1);
     source_interval = 16;
     source_margin = 3;
@@ -1859,12 +1853,7 @@ module priego_sde_tb;
     int base;
     int matched_tail;
     logic [31:0] corner;
-    cycle_budget = 36000;
-    run_width = 128;
-    run_height = 48;
-    start_bench();
-    write_register(REG_FRAME, {5'd0, 11'(run_height), 5'd0, 11'(run_width)});
-    wait_edges(FRAME_GUARD);
+    open_run(36000, 128, 48);
     set_weights(3, 1, 1, 1, 1, 1, 1);
     source_interval = 12;
     source_margin = 3;
@@ -1946,12 +1935,7 @@ module priego_sde_tb;
     int choice;
     // Most scene corners have a runner-up between 3/8 and 3/4 of the peak, so ratios are picked there.
     values = '{32'h0000_0000, 32'h00FF_0000, 32'h00FF_FFFF, 32'h00CC_2000, 32'h00A0_1000, 32'h00B0_4000, 32'h0070_0800, 32'h0090_0100};
-    cycle_budget = 50000;
-    run_width = 256;
-    run_height = 48;
-    start_bench();
-    write_register(REG_FRAME, {5'd0, 11'(run_height), 5'd0, 11'(run_width)});
-    wait_edges(FRAME_GUARD);
+    open_run(50000, 256, 48);
     set_weights(1, 0, 0, 0, 0, 0, 0);
     source_margin = 3;
     source_guard = 500;
@@ -2009,12 +1993,7 @@ module priego_sde_tb;
     int gain;
     int best_gain;
     int checked;
-    cycle_budget = 24000;
-    run_width = 256;
-    run_height = 24;
-    start_bench();
-    write_register(REG_FRAME, {5'd0, 11'(run_height), 5'd0, 11'(run_width)});
-    wait_edges(FRAME_GUARD);
+    open_run(24000, 256, 24);
     prime_frame(64);
     stream(1, run_height, run_width, 0, 0);
 
@@ -2202,7 +2181,7 @@ module priego_sde_tb;
     end
 
     // the registers reach the core and the counters follow its corners
-    write_register(REG_FRAME, {5'd0, 11'(run_height), 5'd0, 11'(run_width)});
+    write_register(REG_FRAME, frame_word());
     write_register(REG_THRESH, {8'd0, DEFAULT_RATIO, DEFAULT_MIN_SCORE});
     write_register(REG_CTRL, 32'h0);
     wait_edges(FRAME_GUARD);
@@ -2236,12 +2215,7 @@ module priego_sde_tb;
   // RUN: CORNER RATE
   task automatic run_corner_rate();
     int base;
-    cycle_budget = 24000;
-    run_width = 128;
-    run_height = 40;
-    start_bench();
-    write_register(REG_FRAME, {5'd0, 11'(run_height), 5'd0, 11'(run_width)});
-    wait_edges(FRAME_GUARD);
+    open_run(24000, 128, 40);
     source_margin = 3;
     source_guard = 500;
     fork
