@@ -2140,6 +2140,17 @@ module priego_sde_tb;
     end
     ahb_run(ops, 1'b0);
 
+    // sizes above a word write the whole word from any byte address
+    ops.delete();
+    foreach (mapped[i]) begin
+      for (int size = 3; size < 8; size++) begin
+        ops.push_back(op_write(mapped[i], 32'h0000_0000));
+        ops.push_back(op_write(mapped[i] + 12'(size % 4), 32'h5AA5_C33C ^ (32'h0101_0101 * size), 3'(size)));
+        ops.push_back(op_read(mapped[i]));
+      end
+    end
+    ahb_run(ops, 1'b0);
+
     // idle, busy and unselected transfers are ignored; SEQ transfers are taken
     ops.delete();
     op = op_write(REG_THRESH, 32'h0012_3456);

@@ -38,7 +38,7 @@ module sde_ahb_regs
   assign transfer = hsel & hready & htrans[1];
 
   always_comb begin
-    if (hsize[1]) begin
+    if (hsize[2] | hsize[1]) begin
       lanes = 4'b1111;
     end else if (hsize[0]) begin
       lanes = haddr[1] ? 4'b1100 : 4'b0011;
