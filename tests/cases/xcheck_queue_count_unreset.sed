@@ -1,0 +1,1 @@
+/queue_count <= '0;/d

@@ -1,0 +1,1 @@
+0,/requesting <= 1'b0;/{/requesting <= 1'b0;/d}
