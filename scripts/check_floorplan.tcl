@@ -56,8 +56,15 @@ set utilization_target 0.52
 set utilization_tolerance 0.02
 set store_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set partition_master sde_correlator
 set west_gap_target 80.0
 set east_gap_target 40.0
+
+# The top's ratio may stray 0.1 either way, room to redraw the margins or the
+# top column on the grids, while a 4:3 or 16:9 die still fails.
+set ratio_target 1.5
+set ratio_tolerance 0.1
+set channel_limit 30.0
 
 # INPUTS
 # CHECK_ODB names the placed checkpoint. CHECK_FLOORPLAN_ODB (by default
@@ -111,6 +118,23 @@ foreach inst [$block getInsts] {
 }
 set halo_setting [expr {[dict exists $settings FLOORPLAN_HALO] ? [dict get $settings FLOORPLAN_HALO] : 0}]
 set halo_dbu [expr {round($halo_setting * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+
+# OUTLINE
+# Die width over height. The partition's outline follows from the top's and
+# has no ratio of its own, so it is only reported.
+section outline {
+  set width [microns [$die dx]]
+  set height [microns [$die dy]]
+  if {$width <= 0 || $height <= 0} { error "the die has no area" }
+  set ratio [expr {$width / $height}]
+  set text [format "%.2f x %.2f um, %.0f um2, width over height %.3f" $width $height [expr {$width * $height}] $ratio]
+  if {$level eq "sde_correlator"} {
+    puts [format "%-4s  %-20s %s" NOTE outline $text]
+  } else {
+    set text [format "%s, target %.1f +- %.1f" $text $ratio_target $ratio_tolerance]
+    report [expr {abs($ratio - $ratio_target) > $ratio_tolerance ? "FAIL" : "PASS"}] outline $text
+  }
+}
 
 # STARTING UTILIZATION
 # Standard-cell area of the floorplan checkpoint (the synthesized netlist with
@@ -353,6 +377,120 @@ section orientation {
     }
   }
   report [verdict $wrong] orientation [expr {[llength $wrong] ? [sample $wrong] : "every SRAM and partition as planned"}]
+}
+
+# CHANNEL WIDTHS
+# Gaps between the placed partitions and between the banks of each facing
+# pair, against the flow's settings. The flow rounds positions down onto the
+# site and row grids, so a gap may exceed its setting by less than one step
+# but never fall short of it.
+proc setting {name} {
+  global settings
+  if {![dict exists $settings $name] || ![string is double -strict [dict get $settings $name]]} {
+    error "the flow's settings give no number for $name"
+  }
+  return [dict get $settings $name]
+}
+
+proc off_setting {gap setting step} {
+  set wanted [expr {round($setting * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  return [expr {$gap < $wanted || $gap >= $wanted + $step}]
+}
+
+# Gaps between facing sides of partitions, west to east or south to north.
+proc partition_gaps {partitions axis} {
+  set gaps {}
+  foreach first $partitions {
+    foreach second $partitions {
+      if {$first eq $second} continue
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {$axis eq "x"} {
+        if {[$a yMin] >= [$b yMax] || [$b yMin] >= [$a yMax] || [$b xMin] < [$a xMin]} continue
+        set gap [expr {[$b xMin] - [$a xMax]}]
+      } else {
+        if {[$a xMin] >= [$b xMax] || [$b xMin] >= [$a xMax] || [$b yMin] < [$a yMin]} continue
+        set gap [expr {[$b yMin] - [$a yMax]}]
+      }
+      lappend gaps [list [$first getName] [$second getName] $gap]
+    }
+  }
+  return $gaps
+}
+
+if {$level ne "sde_correlator"} {
+  set partitions {}
+  set unplaced {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] ne $partition_master} continue
+    if {[$inst isPlaced]} {
+      lappend partitions $inst
+    } else {
+      lappend unplaced [$inst getName]
+    }
+  }
+
+  section channel {
+    set channel [setting FLOORPLAN_CHANNEL]
+    set site [[lindex [$block getRows] 0] getSite]
+    set faults [lmap name $unplaced {format "%s not placed" $name}]
+    if {[llength $partitions] != 4} { lappend faults "[llength $partitions] placed partitions, 4 wanted" }
+    set widths {}
+    foreach gap [partition_gaps $partitions x] {
+      lassign $gap west east width
+      set text [format "%s to %s %.2f um" $west $east [microns $width]]
+      lappend widths $text
+      if {[microns $width] > $channel_limit || [off_setting $width $channel [$site getWidth]]} { lappend faults $text }
+    }
+    if {[llength $widths] != 2} { lappend faults "[llength $widths] channels between west and east, 2 wanted" }
+    report [verdict $faults] channel [format "%s; FLOORPLAN_CHANNEL %s, at most %.0f um" \
+      [sample [expr {[llength $faults] ? $faults : $widths}]] $channel $channel_limit]
+  }
+
+  section spine {
+    set spine [setting FLOORPLAN_SPINE]
+    set site [[lindex [$block getRows] 0] getSite]
+    set faults [lmap name $unplaced {format "%s not placed" $name}]
+    if {[llength $partitions] != 4} { lappend faults "[llength $partitions] placed partitions, 4 wanted" }
+    set heights {}
+    foreach gap [partition_gaps $partitions y] {
+      lassign $gap south north height
+      set text [format "%s to %s %.2f um" $south $north [microns $height]]
+      lappend heights $text
+      if {[off_setting $height $spine [$site getHeight]]} { lappend faults $text }
+    }
+    if {[llength $heights] != 2} { lappend faults "[llength $heights] gaps between the partition rows, 2 wanted" }
+    report [verdict $faults] spine [format "%s; FLOORPLAN_SPINE %s" \
+      [sample [expr {[llength $faults] ? $faults : $heights}]] $spine]
+  }
+
+  section "bank channels" {
+    set bank_channel [setting FLOORPLAN_BANK_CHANNEL]
+    set site [[lindex [$block getRows] 0] getSite]
+    set banks [dict create]
+    foreach inst $srams {
+      if {[[$inst getMaster] getName] eq $bank_master && [regexp {bank\D*(\d+)} [$inst getName] -> index]} {
+        dict set banks $index $inst
+      }
+    }
+    set faults {}
+    set widths {}
+    for {set pair 0} {$pair < 4} {incr pair} {
+      set upper [expr {2 * $pair}]
+      set lower [expr {2 * $pair + 1}]
+      if {![dict exists $banks $upper] || ![dict exists $banks $lower]} {
+        lappend faults "pair $pair lacks bank $upper or $lower"
+        continue
+      }
+      set width [expr {[[[dict get $banks $upper] getBBox] yMin] - [[[dict get $banks $lower] getBBox] yMax]}]
+      set text [format "pair %d %.2f um" $pair [microns $width]]
+      lappend widths $text
+      if {[off_setting $width $bank_channel [$site getHeight]]} { lappend faults $text }
+    }
+    report [verdict $faults] "bank channels" [format "%s; FLOORPLAN_BANK_CHANNEL %s" \
+      [sample [expr {[llength $faults] ? $faults : $widths}]] $bank_channel]
+  }
 }
 
 # SCAN CHAINS

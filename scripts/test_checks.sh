@@ -39,6 +39,10 @@ top_cases=(
   "top_fabric_flop_on_core_chain|check_floorplan|scan chains|hclk"
   "top_supply_layer_missing|check_floorplan|routing layers|TopMetal1"
   "top_chain_ends_on_synchronizer|check_floorplan|scan chains|first stage"
+  "top_outline_square|check_floorplan|outline|width over height 1.200"
+  "top_channel_widened|check_floorplan|channel|40.00 um"
+  "top_spine_setting_raised|check_floorplan|spine|FLOORPLAN_SPINE 200.34"
+  "top_bank_channel_narrowed|check_floorplan|bank channels|pair 2"
 )
 if [ "$level" = priego_sde ]; then
   cases=("${common_cases[@]}" "${top_cases[@]}")
