@@ -62,3 +62,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[32]", "res_data[33]", "res_data[34]"]
+reason = "the partition only correlates, so every result it returns has status MATCHED (0)"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[62]", "res_data[63]"]
+reason = "bits 63 and 62 of a result word are zero"
