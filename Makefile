@@ -36,6 +36,11 @@ export LIBS_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach block,$(BLOCKS),build/$(block)/views/$(block)_fast.lib)
 export CORNERS := slow fast
 KIT_FILES := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(LIBS_SLOW) $(LIBS_FAST)
+export GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) \
+  $(foreach block,$(BLOCKS),build/$(block)/6_final.gds)
+# Cells of the SRAMs' own GDS that are empty by design.
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 export DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # SYNTHESIS
@@ -43,7 +48,7 @@ export SYNTH_DRIVER := sg13g2_buf_4
 export SYNTH_LOAD_FF := 6
 
 include flow/$(LEVEL).mk
-SETTINGS := $(filter SYNTH_% FLOORPLAN_% PDN_% ROUTE_% PLACE_% CTS_% GRT_% ABSTRACT_%,$(.VARIABLES))
+SETTINGS := $(filter SYNTH_% FLOORPLAN_% PDN_% ROUTE_% PLACE_% CTS_% GRT_% DRT_% FINAL_% ABSTRACT_%,$(.VARIABLES))
 export $(SETTINGS)
 
 # STAGE RUNNER
@@ -71,8 +76,12 @@ endef
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LAYOUT_IMAGE := klayout -zz -r flow/layout_image.py -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))"
 CONGESTION_IMAGE := klayout -zz -r flow/congestion_image.py -rd macros=$(BUILD)/reports/grt_macros.csv
+STREAM_GDS := klayout -zz -r flow/stream_gds.py -rd def_file=$(BUILD)/6_final.def -rd top=$(LEVEL) \
+  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+  -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))" -rd gds_files="$(abspath $(GDS_FILES))" \
+  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$(BUILD)/6_final.gds
 
-.PHONY: synth floorplan pdn place cts grt abstract blocks
+.PHONY: synth floorplan pdn place cts grt route final abstract blocks
 
 synth:
 	$(call run_stage,synth,flow/synth.tcl $(RTL_FILES) $(SYNTH_LIBS),SYNTH_ PERIOD_NS BLOCKS DONT_USE,\
@@ -104,18 +113,28 @@ cts: place
 
 # The congestion maps come from the gui's heat map, which needs a display.
 grt: cts
-	$(call run_stage,grt,flow/common.tcl flow/grt.tcl flow/congestion_map.tcl flow/congestion_image.py \
+	$(call run_stage,grt,flow/common.tcl flow/diodes.tcl flow/grt.tcl flow/congestion_map.tcl flow/congestion_image.py \
 	  $(BUILD)/4_cts.odb $(SDC_FILES) $(KIT_FILES),GRT_ ROUTE_,\
 	  ( $(OPENROAD) flow/grt.tcl && xvfb-run -a $(OPENROAD) -gui flow/congestion_map.tcl && \
 	  for map in $(BUILD)/reports/grt_congestion*.csv; do \
 	    $(CONGESTION_IMAGE) -rd heatmap=$$map -rd image=$${map%.csv}.png || exit 1; \
 	  done ))
 
+route: grt
+	$(call run_stage,route,flow/common.tcl flow/route.tcl $(BUILD)/5_grt.odb $(SDC_FILES) $(KIT_FILES),ROUTE_ DRT_,\
+	  $(OPENROAD) flow/route.tcl)
+
+final: route
+	$(call run_stage,final,flow/common.tcl flow/final.tcl flow/stream_gds.py flow/layout_image.py \
+	  $(BUILD)/5_route.odb $(SDC_FILES) $(KIT_FILES) $(GDS_FILES),FINAL_,\
+	  ( $(OPENROAD) flow/final.tcl && $(STREAM_GDS) && \
+	  $(LAYOUT_IMAGE) -rd def_file=$(BUILD)/6_final.def -rd image=$(BUILD)/reports/final.png ))
+
 # One session for each corner: with several loaded, every view gets the slow
 # corner's clock-to-output.
-abstract: place
+abstract: $(if $(filter 6_final,$(ABSTRACT_SOURCE)),final,place)
 	$(if $(ABSTRACT_SOURCE),,$(error $(LEVEL) is not a hardened block: no ABSTRACT_SOURCE))
-	$(call run_stage,abstract,flow/common.tcl flow/abstract.tcl $(BUILD)/$(ABSTRACT_SOURCE).odb $(SDC_FILES) $(KIT_FILES),ABSTRACT_,\
+	$(call run_stage,abstract,flow/common.tcl flow/abstract.tcl $(BUILD)/$(ABSTRACT_SOURCE).odb $(wildcard $(BUILD)/6_final.spef) $(SDC_FILES) $(KIT_FILES),ABSTRACT_,\
 	  for corner in slow typ fast; do CORNERS=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done)
 
 # VERIFICATION
@@ -123,7 +142,7 @@ MODEL_FILES := rtl/common/sde_pkg.sv model/sde_model_pkg.sv model/sde_scene_pkg.
 FUNCTION_CHECKS := lock,design,bench,mutants
 CHECK_SDC := constraints/$(LEVEL)/func.sdc constraints/$(LEVEL)/shift.sdc
 
-.PHONY: model-check function check early ci
+.PHONY: model-check function check early xcheck ci signoff own-checks
 
 model-check:
 	@mkdir -p build/model
@@ -140,14 +159,44 @@ check: place
 	CHECK_ODB=$(BUILD)/3_place.odb CHECK_SDC="$(CHECK_SDC)" openroad -exit -no_init -threads 1 scripts/check_flow.tcl
 	CHECK_ODB=$(BUILD)/3_place.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
+# The early runs take the partition's views from its placement, so that they
+# need no routing.
 early:
-	$(MAKE) --no-print-directory abstract LEVEL=sde_correlator
+	$(MAKE) --no-print-directory abstract LEVEL=sde_correlator ABSTRACT_SOURCE=3_place
 	$(MAKE) --no-print-directory synth LEVEL=priego_sde
 	signoff run signoff/sde_correlator.toml --early build/sde_correlator/3_place.odb --out build/ci/sde_correlator.early
 	signoff run signoff/priego_sde.toml --early build/priego_sde/1_synth.v --out build/ci/priego_sde.early
 
+# Four-state reset simulation of both levels in Icarus.
+xcheck:
+	scripts/xcheck.sh
+
 ci:
 	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory check LEVEL=sde_correlator
 	$(MAKE) --no-print-directory early
+
+# SIGN-OFF
+# Both levels from their sources to GDS, sign-off at each, then our own
+# checks. Every step runs, and the target fails if any of them failed.
+signoff:
+	$(MAKE) --no-print-directory final LEVEL=priego_sde
+	@status=0; \
+	signoff run signoff/sde_correlator.toml || status=1; \
+	signoff run signoff/priego_sde.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	for level in sde_correlator priego_sde; do \
+	  CHECK_ODB=build/$$level/6_final.odb CHECK_SDC="constraints/$$level/func.sdc constraints/$$level/shift.sdc" \
+	    openroad -exit -no_init -threads 1 scripts/check_flow.tcl || status=1; \
+	  CHECK_ODB=build/$$level/6_final.odb CHECK_FLOORPLAN_ODB=build/$$level/2_1_floorplan.odb \
+	    openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
+	done; \
+	scripts/xcheck.sh || status=1; \
+	exit $$status
+

@@ -1,7 +1,14 @@
 source flow/common.tcl
+source flow/diodes.tcl
 
 set ::clock_tree_built 1
 load_checkpoint 4_cts
+set_dont_use $::env(DONT_USE)
+
+# EDGE DIODES
+add_boundary_diodes
+detailed_placement
+global_connect
 
 # GLOBAL ROUTE
 # Signal tracks are the floorplan's, on the cells' grid.
@@ -12,6 +19,31 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 tee -file $reports/grt_congestion.txt -quiet {
   global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 }
+
+# REPAIR ON GLOBAL ROUTES
+# Slew and load first, then setup at the slow corner and hold at the fast
+# one. Each round is legalized and its nets routed again incrementally.
+estimate_parasitics -global_routing
+tee -file $reports/grt_before_repair.txt -quiet {report_worst_slack -max -digits 3}
+tee -file $reports/grt_before_repair.txt -append -quiet {report_worst_slack -min -digits 3}
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+
+# ANTENNAS
+# Diodes where the global routes break the ratio, with 30 % margin.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+tee -file $reports/grt_antennas.txt -quiet {check_antennas -verbose}
 
 save_checkpoint 5_grt
 
@@ -37,6 +69,7 @@ puts $report [format "total negative slack     %.3f ns" [sta::time_sta_ui [sta::
 puts $report [format "worst hold slack, fast   %.3f ns" [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
 puts $report [format "total hold violation     %.3f ns" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
 close $report
+tee -file $reports/grt_summary.txt -append -quiet {report_design_area}
 tee -file $reports/grt_summary.txt -append -quiet {
   report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators
 }

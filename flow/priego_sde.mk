@@ -41,3 +41,15 @@ CTS_HOLD_MARGIN := 0.03
 # GLOBAL ROUTE
 # Capacity held back on each layer, most on Metal2 for pin access.
 GRT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# Setup reads about 0.6 ns worse on global routes than once extracted, so the
+# repair there aims at zero; the hold margin covers the extracted fast corner.
+GRT_SETUP_MARGIN := 0.0
+GRT_HOLD_MARGIN := 0.03
+
+# DETAILED ROUTE
+# Rounds of antenna repair after the first detailed route.
+DRT_ANTENNA_ROUNDS := 3
+
+# FINAL
+# Filler cells only: the kit's decap cells break Metal1 spacing.
+FINAL_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
