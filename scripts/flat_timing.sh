@@ -1,0 +1,25 @@
+#!/usr/bin/env bash
+# Usage: scripts/flat_timing.sh [--no-spef] [--no-top-tree] [--partition-netlist FILE] [--partition-spef FILE] [--top-netlist FILE] [--top-spef FILE] OUT_DIR
+# CORNER in a SPEF path stands for the corner's name (slow, fast).
+set -u -o pipefail
+
+while [ $# -gt 0 ]; do
+  case $1 in
+    --no-spef) export FLAT_NO_SPEF=1 ;;
+    --no-top-tree) export FLAT_NO_TOP_TREE=1 ;;
+    --partition-netlist) export FLAT_PARTITION_NETLIST=$(realpath -m "$2"); shift ;;
+    --partition-spef) export FLAT_PARTITION_SPEF=$(realpath -m "$2"); shift ;;
+    --top-netlist) export FLAT_TOP_NETLIST=$(realpath -m "$2"); shift ;;
+    --top-spef) export FLAT_TOP_SPEF=$(realpath -m "$2"); shift ;;
+    -*) echo "flat_timing: unknown option $1" >&2; exit 2 ;;
+    *) export FLAT_OUT=$(realpath -m "$1") ;;
+  esac
+  shift
+done
+
+if [ -z "${FLAT_OUT:-}" ]; then
+  sed -n '2s/^# //p' "$0" >&2
+  exit 2
+fi
+
+cd "$(dirname "$0")/.." && exec sta -no_splash -threads 1 -exit scripts/flat_timing.tcl

@@ -1,0 +1,870 @@
+# Usage: scripts/flat_timing.sh [--no-spef] [--no-top-tree] [--partition-netlist FILE] [--partition-spef FILE] [--top-netlist FILE] [--top-spef FILE] OUT_DIR
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set out [setting FLAT_OUT ""]
+set corner [setting FLAT_CORNER ""]
+set no_spef [setting FLAT_NO_SPEF 0]
+set no_top_tree [setting FLAT_NO_TOP_TREE 0]
+set estimate {}
+if {$no_spef} { lappend estimate "no parasitics" }
+if {$no_top_tree} { lappend estimate "ideal top clock" }
+set basis [expr {[llength $estimate] ? "ESTIMATE ([join $estimate {, }])" : "extracted"}]
+set prefix [expr {[llength $estimate] ? "$basis " : ""}]
+
+proc say {text} {
+  puts "$::prefix$text"
+}
+
+proc fail {text} {
+  say "FAIL  flat_timing [expr {$::corner eq "" ? "" : "$::corner: "}]$text"
+  exit 1
+}
+
+proc ns {seconds} {
+  return [format %.3f [expr {$seconds * 1e9}]]
+}
+
+proc write_lines {file lines} {
+  set channel [open $file w]
+  foreach line $lines {
+    puts $channel $line
+  }
+  close $channel
+}
+
+proc read_table {file} {
+  set channel [open $file r]
+  set rows [split [string trimright [read $channel] \n] \n]
+  close $channel
+  return $rows
+}
+
+if {$out eq ""} {
+  fail "no output folder given"
+}
+file mkdir $out
+
+# DRIVER
+# Each corner runs in an sta session of its own, both at once on two threads
+# each, and this session merges their tables.
+if {$corner eq ""} {
+  set start [clock seconds]
+  file delete -force {*}[glob -nocomplain $out/*.tsv $out/summary.txt]
+  set runs {}
+  foreach corner {slow fast} {
+    file delete -force $out/$corner
+    file mkdir $out/$corner
+    set ::env(FLAT_CORNER) $corner
+    set command [list [info nameofexecutable] -no_splash -threads 2 -exit [file normalize [info script]]]
+    lappend runs $corner [open |[concat $command [list >& $out/$corner/run.log]] w]
+  }
+  set corner ""
+  unset ::env(FLAT_CORNER)
+  set broken {}
+  foreach {name pipe} $runs {
+    if {![catch {close $pipe}]} continue
+    set reason "stopped ($::errorCode)"
+    foreach line [read_table $out/$name/run.log] {
+      if {[regexp {FAIL  flat_timing \S+: (.*)$} $line -> text] || [regexp {^(Error.*)$} $line -> text]} {
+        set reason $text
+      }
+    }
+    dict lappend broken $reason $name
+  }
+  if {[dict size $broken]} {
+    fail "[join [lmap {reason names} $broken {string cat [join $names {, }] ": " $reason}] {; }], logs in $out/CORNER/run.log"
+  }
+
+  # MERGED TABLES
+  foreach table {port_bits clock_groups sram_clock} {
+    set lines {}
+    set counts {}
+    foreach name {slow fast} {
+      set rows [read_table $out/$name/$table.tsv]
+      if {[llength $rows] < 2} {
+        fail "$out/$name/$table.tsv has no rows"
+      }
+      if {![llength $lines]} {
+        lappend lines [lindex $rows 0]
+      }
+      lappend lines {*}[lrange $rows 1 end]
+      lappend counts [llength $rows]
+    }
+    if {[lindex $counts 0] != [lindex $counts 1]} {
+      fail "$table.tsv has [join $counts { and }] rows at slow and fast"
+    }
+    write_lines $out/$table.tsv $lines
+    set merged($table) $lines
+  }
+
+  foreach name {slow fast} {
+    foreach row [read_table $out/$name/figures.tsv] {
+      lassign [split $row \t] key value
+      dict set figures $name $key $value
+    }
+  }
+  set numbers {setup_wns setup_tns setup_violations hold_wns hold_tns hold_violations
+    cross_in_setup cross_out_setup cross_in_hold cross_out_hold unannotated}
+  foreach name {slow fast} {
+    foreach key $numbers {
+      if {![dict exists $figures $name $key] || ![string is double -strict [dict get $figures $name $key]]} {
+        fail "figure $key of the $name corner is missing or not a number"
+      }
+    }
+  }
+
+  # PORT TABLE BY BUS
+  set header [split [lindex $merged(port_bits) 0] \t]
+  lassign [lmap field {context port corner side margin_ns verdict} {lsearch -exact $header $field}] \
+    context_column port_column corner_column side_column margin_column verdict_column
+  set buses {}
+  set worst {}
+  set misses 0
+  foreach line [lrange $merged(port_bits) 1 end] {
+    set row [split $line \t]
+    set bit [lindex $row $port_column]
+    set bus [regsub {\[[0-9]+\]$} $bit {}]
+    set side [lindex $row $side_column]
+    set key [list [lindex $row $context_column] $bus [lindex $row $corner_column] $side]
+    set margin [lindex $row $margin_column]
+    if {[string is double -strict $margin]} {
+      if {$margin < 0} { incr misses }
+      if {![dict exists $worst $side] || $margin < [lindex [dict get $worst $side] 0]} {
+        dict set worst $side [list $margin $row]
+      }
+    }
+    set verdict [lindex $row $verdict_column]
+    if {![dict exists $buses $key]} {
+      dict set buses $key [list $row 1 [dict create $verdict 1]]
+      continue
+    }
+    lassign [dict get $buses $key] kept width verdicts
+    set kept_margin [lindex $kept $margin_column]
+    if {[string is double -strict $margin] && (![string is double -strict $kept_margin] || $margin < $kept_margin)} {
+      set kept $row
+    }
+    dict incr verdicts $verdict
+    dict set buses $key [list $kept [incr width] $verdicts]
+  }
+  set lines [list [join [linsert $header [expr {$port_column + 1}] bits] \t]]
+  dict for {key entry} $buses {
+    lassign $entry row width verdicts
+    set bit [lindex $row $port_column]
+    set name [expr {$width > 1 ? "[lindex $key 1]\[[expr {$width - 1}]:0\] (worst $bit)" : $bit}]
+    set row [lreplace $row $port_column $port_column $name]
+    if {[dict size $verdicts] > 1} {
+      set row [lreplace $row $verdict_column $verdict_column [join [lmap {verdict count} $verdicts {string cat $count " " $verdict}] ", "]]
+    }
+    lappend lines [join [linsert $row [expr {$port_column + 1}] $width] \t]
+  }
+  write_lines $out/ports.tsv $lines
+
+  # SUMMARY
+  set lines {}
+  foreach {side name} {setup slow hold fast} {
+    set wns [dict get $figures $name ${side}_wns]
+    set tns [dict get $figures $name ${side}_tns]
+    set count [dict get $figures $name ${side}_violations]
+    lappend lines "$prefix$side at $name: worst slack $wns ns, total $tns ns, $count endpoints violated"
+    lappend lines "$prefix$side at $name across partition edges: into the partitions [dict get $figures $name cross_in_$side] ns, out of them [dict get $figures $name cross_out_$side] ns"
+  }
+  set spreads {}
+  foreach line [lrange $merged(clock_groups) 1 end] {
+    set row [split $line \t]
+    lassign $row - name clock group kind count minimum mean maximum spread
+    if {$group ne "all" || $kind ne "all"} continue
+    lappend lines "$prefix$clock at $name, $count sinks of both levels: insertion $minimum to $maximum ns, mean $mean, spread $spread ns"
+    lappend spreads "$clock $name $spread"
+  }
+  set late {slow 0 fast 0}
+  set banks {slow 0 fast 0}
+  foreach line [lrange $merged(sram_clock) 1 end] {
+    lassign [split $line \t] - name level
+    if {$level ne "top"} continue
+    dict incr banks $name
+    if {[lindex [split $line \t] end] ne "met"} { dict incr late $name }
+  }
+  set sram_text "banks clocked after their capture registers [dict get $late slow] of [dict get $banks slow] at slow, [dict get $late fast] of [dict get $banks fast] at fast"
+  lappend lines "$prefix$sram_text"
+  set port_text "worst port margin"
+  foreach side {max min} {
+    if {![dict exists $worst $side]} {
+      fail "no port has a $side margin"
+    }
+    lassign [dict get $worst $side] margin row
+    append port_text " $side $margin ns ([lindex $row $context_column] [lindex $row $port_column] [lindex $row $corner_column])"
+  }
+  append port_text ", $misses bit rows below budget"
+  lappend lines "$prefix$port_text"
+  set unannotated [expr {max([dict get $figures slow unannotated], [dict get $figures fast unannotated])}]
+  set elapsed [expr {[clock seconds] - $start}]
+  set summary [format "flat_timing: %s setup slow %s ns, hold fast %s ns, %s, clock spread %s, %s, unannotated nets %s, %d s, tables in %s" \
+    $basis [dict get $figures slow setup_wns] [dict get $figures fast hold_wns] $port_text \
+    [join $spreads {, }] $sram_text [expr {$no_spef ? "not checked" : $unannotated}] $elapsed $out]
+  lappend lines $summary
+  write_lines $out/summary.txt $lines
+  puts $summary
+  exit 0
+}
+
+# CORNER RUN
+proc report_file {name body {lines {}}} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $body} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    fail "$name: $message"
+  }
+  foreach line [split $text \n] {
+    lappend lines "$::prefix$line"
+  }
+  write_lines $::out/$::corner/$name $lines
+  return $text
+}
+
+proc loads {vertex} {
+  set found {}
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "wire"} {
+      lappend found [$edge to_pin]
+    }
+  }
+  $edges finish
+  return $found
+}
+
+proc vertex {pin} {
+  return [lindex [$pin vertices] 0]
+}
+
+# Partition netlists are flat, so a leaf's parent names its level.
+proc level {pin} {
+  if {[$pin is_top_level_port]} {
+    return top
+  }
+  set parent [[$pin instance] parent]
+  return [expr {$parent eq [sta::top_instance] ? "top" : [get_full_name $parent]}]
+}
+
+proc arrival {pin side} {
+  set times {}
+  foreach edge {rise fall} {
+    set time [get_property $pin arrival_${side}_$edge]
+    if {[string is double -strict $time] && abs($time) < 1e6} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [tcl::mathfunc::$side {*}$times]
+}
+
+proc slack {pins side} {
+  set worst ""
+  foreach pin $pins {
+    set value [get_property $pin slack_$side]
+    if {[string is double -strict $value] && abs($value) < 1e6 && ($worst eq "" || $value < $worst)} {
+      set worst $value
+    }
+  }
+  if {$worst eq ""} {
+    return unconstrained
+  }
+  return [format %.3f $worst]
+}
+
+# {clock {early late}} in seconds at a sink's active edge, from the clock's
+# own edge. Clock gates drive clocks and are no sinks, so they give nothing.
+proc clock_arrivals {pin} {
+  set vertex [vertex $pin]
+  set active ""
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] ni {"Reg Clk to Q" "Latch En to Q" combinational}} continue
+    if {[sta::is_clock [$edge to_pin]]} {
+      set active ""
+      break
+    }
+    set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+  }
+  $edges finish
+  set found {}
+  if {$active eq ""} {
+    return $found
+  }
+  foreach side {min max} {
+    set paths [$vertex path_iterator $active $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> clock mark]} continue
+      set time [expr {[$path arrival] - [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]}]
+      if {![dict exists $found $clock]} {
+        dict set found $clock [list $time $time]
+      }
+      lassign [dict get $found $clock] early late
+      dict set found $clock [expr {$side eq "min" ? [list [expr {min($early, $time)}] $late] : [list $early [expr {max($late, $time)}]]}]
+    }
+    $paths finish
+  }
+  return $found
+}
+
+proc pins_of {instance pattern} {
+  set found {}
+  set pins [$instance pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[string match $pattern [$pin port_name]]} {
+      lappend found $pin
+    }
+  }
+  $pins finish
+  return $found
+}
+
+proc spef_design {file} {
+  set channel [open $file r]
+  set design ""
+  for {set count 0} {$count < 50 && [gets $channel line] >= 0} {incr count} {
+    if {[regexp {^\*DESIGN\s+"?([^"\s]+)"?} $line -> design]} break
+  }
+  close $channel
+  return $design
+}
+
+set start [clock seconds]
+file mkdir $out/$corner
+
+# INPUTS
+set partition_module sde_correlator
+set top_module priego_sde
+set partition_netlist [setting FLAT_PARTITION_NETLIST build/$partition_module/6_final.v]
+set top_netlist [setting FLAT_TOP_NETLIST build/$top_module/6_final.v]
+# Each corner has its own SPEF; CORNER in a given path stands for its name.
+set partition_spef [string map [list CORNER $corner] [setting FLAT_PARTITION_SPEF build/$partition_module/6_final_CORNER.spef]]
+set top_spef [string map [list CORNER $corner] [setting FLAT_TOP_SPEF build/$top_module/6_final_CORNER.spef]]
+set partition_sdc [setting FLAT_PARTITION_SDC constraints/$partition_module/func.sdc]
+set top_sdc [setting FLAT_TOP_SDC constraints/$top_module/func.sdc]
+foreach name {FLOW_HOME PDK_ROOT} {
+  if {![info exists ::env($name)]} {
+    fail "$name is not set"
+  }
+}
+
+# LIBRARIES
+set sram_names {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set conditions [dict get {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
+set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[lindex $conditions 0].lib]
+foreach name $sram_names {
+  lappend libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${name}_[lindex $conditions 1].lib
+}
+
+set files [list {*}$libraries $partition_netlist $top_netlist $partition_sdc $top_sdc]
+if {!$no_spef} {
+  lappend files $partition_spef $top_spef
+}
+foreach file $files {
+  if {![file readable $file]} {
+    fail "missing file $file"
+  }
+}
+say "corner $corner: $partition_netlist, $top_netlist[expr {$no_spef ? ", no SPEF" : ", $partition_spef, $top_spef"}]"
+
+foreach library $libraries {
+  read_liberty $library
+}
+
+# NETLISTS
+read_verilog $partition_netlist
+read_verilog $top_netlist
+if {![link_design $top_module]} {
+  fail "$top_module does not link"
+}
+set unlinked {}
+set instances [sta::leaf_instance_iterator]
+while {[$instances has_next]} {
+  set instance [$instances next]
+  if {[$instance liberty_cell] eq "NULL"} {
+    lappend unlinked "[get_full_name $instance] ([get_name [$instance cell]])"
+  }
+}
+$instances finish
+if {[llength $unlinked]} {
+  fail "[llength $unlinked] unlinked instances: [join [lrange $unlinked 0 4] {, }]"
+}
+
+set contexts {}
+set children [[sta::top_instance] child_iterator]
+while {[$children has_next]} {
+  set instance [$children next]
+  if {[get_name [$instance cell]] eq $partition_module} {
+    dict set contexts [get_full_name $instance] $instance
+  }
+}
+$children finish
+if {![dict size $contexts]} {
+  fail "no instance of $partition_module in $top_module"
+}
+say "linked $top_module flat with [dict size $contexts] instances of $partition_module: [dict keys $contexts]"
+
+# PARASITICS
+if {!$no_spef} {
+  foreach {file design} [list $top_spef $top_module $partition_spef $partition_module] {
+    if {[spef_design $file] ne $design} {
+      fail "$file is the SPEF of '[spef_design $file]', $design wanted"
+    }
+  }
+  if {![read_spef $top_spef]} {
+    fail "$top_spef was not read"
+  }
+  foreach context [dict keys $contexts] {
+    if {![read_spef -path $context $partition_spef]} {
+      fail "$partition_spef was not read for $context"
+    }
+  }
+}
+
+# CONSTRAINTS
+# Read as after clock tree synthesis, so that the SDC propagates the clocks
+# and refers its port budgets to the mean register arrival.
+set ::clock_tree_built 1
+
+# A top placed without its tree would have the SDC's buf_4 drive every sink
+# of a clock, so the clock ports are left undriven instead, as if the tree
+# had no delay. The SDC's own command is wrapped while it is read, since
+# OpenSTA keeps a driving cell over a later set_drive or set_input_transition.
+if {$no_top_tree} {
+  rename set_driving_cell sdc_driving_cell
+  proc set_driving_cell {args} {
+    set sources {}
+    foreach clock [all_clocks] {
+      lappend sources {*}[lmap pin [$clock sources] {get_full_name $pin}]
+    }
+    set ports [lmap port [lindex $args end] {expr {[get_full_name $port] in $sources ? [continue] : $port}}]
+    sdc_driving_cell {*}[lrange $args 0 end-1] $ports
+  }
+}
+read_sdc $top_sdc
+if {$no_top_tree} {
+  rename set_driving_cell {}
+  rename sdc_driving_cell set_driving_cell
+}
+set_propagated_clock [all_clocks]
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[$clock sources]
+}
+
+# CLOCK TREES
+# The kit's fanout limit of 8 binds clock nets too, so a clock port or a
+# partition's clock pin with more loads has no tree behind it.
+set treeless {}
+foreach pin $clock_ports {
+  set count [llength [loads [vertex $pin]]]
+  if {$count > 8} {
+    lappend treeless top
+    say "NOTE  the top has no clock tree: [get_full_name $pin] drives $count pins"
+  }
+}
+if {$no_top_tree} {
+  set treeless {}
+}
+dict for {context instance} $contexts {
+  set pin [sta::find_pin $context/clk]
+  set count 0
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {[$other is_leaf] && [$other is_load] && [level $other] eq $context} {
+      incr count
+    }
+  }
+  $connected finish
+  if {$count > 8} {
+    lappend treeless $context
+    say "NOTE  $context has no clock tree: its clk pin drives $count pins"
+  }
+}
+set treeless [lsort -unique $treeless]
+if {!$no_spef && [llength $treeless]} {
+  fail "no clock tree in [join $treeless {, }]"
+}
+
+# ANNOTATION
+# Drivers without a load, such as the tree's dummy loads and spare tie
+# cells, are left out of the count.
+set unannotated 0
+set unannotated_limit [setting FLAT_UNANNOTATED_LIMIT 10]
+if {!$no_spef} {
+  set text [report_file annotation.rpt {report_parasitic_annotation -report_unannotated}]
+  set counts [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $text]
+  if {[llength $counts] != 4} {
+    fail "the parasitic annotation report could not be read"
+  }
+  set open {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s+(\S.*)$} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [llength [loads [vertex $pin]]]} {
+      lappend open $name
+    }
+  }
+  set unannotated [llength $open]
+  say "parasitics: [lindex $counts 1] drivers unannotated, [lindex $counts 3] partially, $unannotated of them with loads (limit $unannotated_limit)"
+  if {$unannotated > $unannotated_limit} {
+    fail "$unannotated loaded nets without parasitics, as [join [lrange $open 0 4] {, }]"
+  }
+}
+
+# SLACK
+set figures {}
+foreach {side name} {max setup min hold} {
+  dict set figures ${name}_wns [format %.3f [sta::worst_slack -$side]]
+  dict set figures ${name}_tns [format %.3f [sta::total_negative_slack -$side]]
+  dict set figures ${name}_violations [sta::endpoint_violation_count $side]
+  report_file $name.rpt {
+    report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -format end
+    report_checks -path_delay $side -group_path_count 3 -fields {slew cap fanout} -format full_clock_expanded
+  }
+  say "$name at $corner: worst slack [dict get $figures ${name}_wns] ns, total [dict get $figures ${name}_tns] ns, [dict get $figures ${name}_violations] endpoints violated"
+}
+
+# PARTITION EDGES
+set edge_pins {input {} output {}}
+dict for {context instance} $contexts {
+  set pins [$instance pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin port_name] in {clk scan_en test_mode}} continue
+    dict lappend edge_pins [get_property $pin direction] $pin
+  }
+  $pins finish
+}
+report_file crossing.rpt {
+  foreach {direction title} {input "into the partitions" output "out of the partitions"} {
+    foreach side {max min} {
+      sta::report_line "$title, $side"
+      report_checks -through [dict get $edge_pins $direction] -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format end
+      report_checks -through [dict get $edge_pins $direction] -path_delay $side -group_path_count 2 -fields {slew cap fanout} -format full_clock_expanded
+    }
+  }
+}
+foreach {direction label} {input in output out} {
+  foreach {side name} {max setup min hold} {
+    set worst ""
+    foreach end [find_timing_paths -through [dict get $edge_pins $direction] -path_delay $side -group_path_count 1] {
+      set value [ns [$end slack]]
+      if {$worst eq "" || $value < $worst} {
+        set worst $value
+      }
+    }
+    if {$worst eq ""} {
+      fail "no timed path crosses the partition $direction pins ($name)"
+    }
+    dict set figures cross_${label}_$name $worst
+  }
+}
+say "across partition edges at $corner: setup in [dict get $figures cross_in_setup], out [dict get $figures cross_out_setup]; hold in [dict get $figures cross_in_hold], out [dict get $figures cross_out_hold] ns"
+
+# CLOCK SINKS
+# Every register clock pin and every SRAM clock pin of both levels, each at
+# the midpoint of its early and late arrival, as the port budgets count it.
+set sink_pins [all_registers -clock_pins]
+set srams [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"]
+foreach instance $srams {
+  lappend sink_pins {*}[pins_of $instance A_CLK]
+}
+set sinks {}
+set rows [list [join {basis corner clock level kind sink early_ns late_ns mid_ns} \t]]
+foreach pin $sink_pins {
+  set kind [expr {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]] ? "sram" : "register"}]
+  dict for {clock times} [clock_arrivals $pin] {
+    lassign $times early late
+    set mid [expr {($early + $late) / 2}]
+    set name [get_full_name $pin]
+    dict set sinks $clock $name [list [level $pin] $kind $mid [get_full_name [$pin instance]]]
+    lappend rows [join [list $basis $corner $clock [level $pin] $kind $name [ns $early] [ns $late] [ns $mid]] \t]
+  }
+}
+write_lines $out/$corner/clock_sinks.tsv $rows
+if {![dict exists $sinks clk]} {
+  fail "no sink of clk has a propagated arrival"
+}
+
+set rows [list [join {basis corner clock level kind sinks min_ns mean_ns max_ns spread_ns} \t]]
+set pairs {}
+dict for {clock members} $sinks {
+  set groups {}
+  dict for {name entry} $members {
+    lassign $entry group kind mid
+    foreach key [list {all all} [list $group all] [list $group $kind] [list all $kind]] {
+      dict lappend groups $key $mid
+    }
+  }
+  foreach key [lsort [dict keys $groups]] {
+    set times [dict get $groups $key]
+    set minimum [tcl::mathfunc::min {*}$times]
+    set maximum [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend rows [join [list $basis $corner $clock {*}$key [llength $times] [ns $minimum] [ns $mean] [ns $maximum] [ns [expr {$maximum - $minimum}]]] \t]
+  }
+  set ranked [lsort -real -index 1 [lmap {name entry} $members {list $name [lindex $entry 2]}]]
+  lappend pairs "$prefix$clock at $corner, earliest sinks:"
+  foreach item [lrange $ranked 0 4] {
+    lappend pairs "$prefix  [ns [lindex $item 1]]  [lindex $item 0]"
+  }
+  lappend pairs "$prefix$clock at $corner, latest sinks:"
+  foreach item [lrange [lreverse $ranked] 0 4] {
+    lappend pairs "$prefix  [ns [lindex $item 1]]  [lindex $item 0]"
+  }
+  say "$clock at $corner: [dict size $members] sinks, insertion [ns [lindex $ranked 0 1]] to [ns [lindex $ranked end 1]] ns, spread [ns [expr {[lindex $ranked end 1] - [lindex $ranked 0 1]}]] ns"
+}
+write_lines $out/$corner/clock_groups.tsv $rows
+report_file clock_skew.rpt {
+  report_clock_skew -setup -digits 3
+  report_clock_skew -hold -digits 3
+} $pairs
+
+# PARTITION BUDGETS
+# The budgets are read from the partition's SDC in an interpreter of their
+# own, so that a revised budget needs no change here.
+set reader [interp create -safe]
+$reader eval {
+  set budgets {}
+  proc unknown {args} { return "" }
+  proc source {args} { return "" }
+  proc get_ports {args} { return [lindex $args end] }
+  proc get_clocks {args} { return [lindex $args end] }
+  proc at_mean_arrival {clock} { return [list -clock $clock] }
+  proc create_clock {args} {
+    lappend ::budgets [list clock [dict get [lrange $args 0 end-1] -period] [lindex $args end]]
+  }
+  proc set_case_analysis {value ports} {
+    lappend ::budgets [list case $value $ports]
+  }
+  proc set_input_delay {args} { record input $args }
+  proc set_output_delay {args} { record output $args }
+  proc record {direction words} {
+    foreach side {max min} {
+      set index [lsearch -exact $words -$side]
+      if {$index >= 0} {
+        lappend ::budgets [list $direction $side [lindex $words $index+1] [lindex $words end]]
+      }
+    }
+  }
+}
+set channel [open $partition_sdc r]
+if {[catch {$reader eval [read $channel]} message]} {
+  fail "$partition_sdc could not be read for its budgets: $message"
+}
+close $channel
+set budget_lines [$reader eval {set budgets}]
+interp delete $reader
+
+proc budget_of {lines direction port {side ""}} {
+  set found ""
+  foreach line $lines {
+    lassign $line kind
+    if {$kind ne $direction || ($side ne "" && [lindex $line 1] ne $side)} continue
+    foreach pattern [lindex $line end] {
+      if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} {
+        set found [lindex $line end-1]
+      }
+    }
+  }
+  return $found
+}
+
+set period ""
+foreach line $budget_lines {
+  if {[lindex $line 0] eq "clock"} {
+    set period [lindex $line 1]
+  }
+}
+if {![string is double -strict $period]} {
+  fail "no clock period in $partition_sdc"
+}
+
+# PORT TABLE
+# The pin itself has no timing node. An input is measured at its nearest
+# load inside, the one reached first, and an output at the partition's own
+# driver, both from the mean clock arrival at that partition's registers.
+# An output's budget is the period less its output delay.
+set rows [list [join {basis context port direction corner side figure_ns budget_ns margin_ns verdict slack_after_pin_ns measured_at} \t]]
+dict for {context instance} $contexts {
+  set times {}
+  dict for {name entry} [dict get $sinks clk] {
+    lassign $entry group kind mid
+    if {$group eq $context && $kind eq "register"} {
+      lappend times $mid
+    }
+  }
+  if {![llength $times]} {
+    fail "no register of $context has a clk arrival"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
+
+  set pins [$instance pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    set port [$pin port_name]
+    set direction [get_property $pin direction]
+    set inside {}
+    set outside {}
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {![$other is_leaf] && ![$other is_top_level_port]} continue
+      if {[level $other] eq $context} {
+        lappend inside $other
+      } else {
+        lappend outside $other
+      }
+    }
+    $connected finish
+    set inside_loads [lmap other $inside {expr {[$other is_load] ? $other : [continue]}}]
+    set inside_drivers [lmap other $inside {expr {[$other is_driver] ? $other : [continue]}}]
+    set outside_loads [lmap other $outside {expr {[$other is_load] ? $other : [continue]}}]
+
+    if {[budget_of $budget_lines clock $port] ne ""} {
+      lappend rows [join [list $basis $context $port $direction $corner mean [format %.3f $mean] - - reference - "[llength $times] registers"] \t]
+      continue
+    }
+
+    set case [budget_of $budget_lines case $port]
+    if {$case ne ""} {
+      set values [lsort -unique [lmap other $inside_loads {sta::pin_sim_logic_value $other}]]
+      set verdict [expr {$values eq $case ? "met" : "MISSED"}]
+      if {![llength $values]} { set verdict open }
+      lappend rows [join [list $basis $context $port $direction $corner case [join $values /] "held at $case" - $verdict - "inside loads [llength $inside_loads]"] \t]
+      continue
+    }
+
+    foreach side {max min} {
+      set delay [budget_of $budget_lines $direction $port $side]
+      if {$delay eq ""} {
+        fail "$partition_sdc gives $port no $side $direction budget"
+      }
+      if {$direction eq "input"} {
+        set points $inside_loads
+        set after $inside_loads
+        set budget $delay
+      } else {
+        set points $inside_drivers
+        set after $outside_loads
+        set budget [expr {$side eq "max" ? $period - $delay : 0.0 - $delay}]
+      }
+      set figure ""
+      set measured "-"
+      foreach point $points {
+        set time [arrival $point $side]
+        if {$time ne "" && ($figure eq "" || $time < $figure)} {
+          set figure $time
+          set measured [get_full_name $point]
+        }
+      }
+      if {![llength $points]} {
+        set figure_text -
+        set margin -
+        set verdict open
+      } elseif {$figure eq ""} {
+        set values [lsort -unique [lmap point $points {sta::pin_sim_logic_value $point}]]
+        if {$values ni {0 1}} {
+          fail "$context/$port has no $side arrival at [get_full_name [lindex $points 0]]"
+        }
+        set figure_text -
+        set margin -
+        set verdict "constant $values"
+      } else {
+        set figure [expr {$figure - $mean}]
+        set margin [expr {$side eq "max" ? $budget - $figure : $figure - $budget}]
+        set verdict [expr {$margin >= 0 ? "met" : "MISSED"}]
+        set figure_text [format %.3f $figure]
+        set margin [format %.3f $margin]
+      }
+      lappend rows [join [list $basis $context $port $direction $corner $side $figure_text [format %.3f $budget] $margin $verdict [slack $after $side] $measured] \t]
+    }
+  }
+  $pins finish
+  say "$context at $corner: mean register clock arrival [format %.3f $mean] ns"
+}
+write_lines $out/$corner/port_bits.tsv $rows
+
+# BAND-BUFFER CLOCKS
+# An SRAM's capture registers are the first registers on its A_DOUT fanout,
+# found through buffers and other logic.
+set registers {}
+dict for {name entry} [dict get $sinks clk] {
+  lassign $entry group kind mid owner
+  if {$kind eq "register"} {
+    dict set registers $owner $mid
+  }
+}
+set rows [list [join {basis corner level sram clock_ns captures capture_min_ns capture_max_ns lead_ns verdict} \t]]
+set banks 0
+foreach instance $srams {
+  set name [get_full_name $instance]
+  set clock_pin [pins_of $instance A_CLK]
+  if {![dict exists $sinks clk [get_full_name $clock_pin]]} {
+    fail "$name has no clk arrival"
+  }
+  set sram_clock [lindex [dict get $sinks clk [get_full_name $clock_pin]] 2]
+  set front [lmap pin [pins_of $instance A_DOUT*] {vertex $pin}]
+  set seen {}
+  set captures {}
+  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    set next {}
+    foreach source $front {
+      foreach load [loads $source] {
+        if {[$load is_top_level_port]} continue
+        set owner [get_full_name [$load instance]]
+        if {[dict exists $seen $owner]} continue
+        dict set seen $owner 1
+        if {[dict exists $registers $owner]} {
+          dict set captures $owner [dict get $registers $owner]
+          continue
+        }
+        if {[string match RM_IHPSG13_* [get_property [$load instance] ref_name]]} continue
+        set edges [[vertex $load] out_edge_iterator]
+        while {[$edges has_next]} {
+          set edge [$edges next]
+          if {[$edge role] eq "combinational"} {
+            lappend next [$edge to]
+          }
+        }
+        $edges finish
+      }
+    }
+    set front $next
+  }
+  if {![dict size $captures]} {
+    fail "no capture register found on the A_DOUT fanout of $name"
+  }
+  set times [dict values $captures]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set lead [expr {$earliest - $sram_clock}]
+  set verdict [expr {$lead >= 0 ? "met" : "LATE"}]
+  if {[level $clock_pin] eq "top"} {
+    incr banks
+  }
+  lappend rows [join [list $basis $corner [level $clock_pin] $name [ns $sram_clock] [dict size $captures] [ns $earliest] [ns [tcl::mathfunc::max {*}$times]] [ns $lead] $verdict] \t]
+}
+if {!$banks} {
+  fail "no SRAM at the top level"
+}
+write_lines $out/$corner/sram_clock.tsv $rows
+
+# FIGURES
+dict set figures unannotated $unannotated
+write_lines $out/$corner/figures.tsv [lmap {key value} $figures {string cat $key \t $value}]
+say "corner $corner done in [expr {[clock seconds] - $start}] s"
