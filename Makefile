@@ -48,7 +48,7 @@ export SYNTH_DRIVER := sg13g2_buf_4
 export SYNTH_LOAD_FF := 6
 
 include flow/$(LEVEL).mk
-SETTINGS := $(filter SYNTH_% FLOORPLAN_% PDN_% ROUTE_% PLACE_% CTS_% GRT_% DRT_% FINAL_% ABSTRACT_%,$(.VARIABLES))
+SETTINGS := $(filter SYNTH_% FLOORPLAN_% PDN_% ROUTE_% PLACE_% CTS_% GRT_% DRT_% ECO_% FINAL_% ABSTRACT_%,$(.VARIABLES))
 export $(SETTINGS)
 
 # STAGE RUNNER
@@ -81,7 +81,7 @@ STREAM_GDS := klayout -zz -r flow/stream_gds.py -rd def_file=$(BUILD)/6_final.de
   -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))" -rd gds_files="$(abspath $(GDS_FILES))" \
   -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$(BUILD)/6_final.gds
 
-.PHONY: synth floorplan pdn place cts grt route final abstract blocks
+.PHONY: synth floorplan pdn place cts grt route eco final abstract blocks
 
 synth:
 	$(call run_stage,synth,flow/synth.tcl $(RTL_FILES) $(SYNTH_LIBS),SYNTH_ PERIOD_NS BLOCKS DONT_USE,\
@@ -104,7 +104,7 @@ pdn: floorplan
 	  $(OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call run_stage,place,flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/layout_image.py $(BUILD)/2_2_pdn.odb $(SDC_FILES) $(KIT_FILES),PLACE_ ROUTE_ DONT_USE,\
+	$(call run_stage,place,flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $(wildcard flow/$(LEVEL)_place.tcl) flow/layout_image.py $(BUILD)/2_2_pdn.odb $(SDC_FILES) $(KIT_FILES),PLACE_ ROUTE_ DONT_USE,\
 	  ( $(OPENROAD) flow/place.tcl && $(LAYOUT_IMAGE) -rd def_file=$(BUILD)/3_place.def -rd image=$(BUILD)/reports/place.png ))
 
 cts: place
@@ -124,9 +124,15 @@ route: grt
 	$(call run_stage,route,flow/common.tcl flow/route.tcl $(BUILD)/5_grt.odb $(SDC_FILES) $(KIT_FILES),ROUTE_ DRT_,\
 	  $(OPENROAD) flow/route.tcl)
 
-final: route
+# Sizing and buffering on the extracted routed database, and the touched nets
+# routed again.
+eco: route
+	$(call run_stage,eco,flow/common.tcl flow/eco.tcl $(BUILD)/5_route.odb $(SDC_FILES) $(KIT_FILES),ECO_ ROUTE_ DRT_ GRT_LAYER,\
+	  $(OPENROAD) flow/eco.tcl)
+
+final: eco
 	$(call run_stage,final,flow/common.tcl flow/final.tcl flow/stream_gds.py flow/layout_image.py \
-	  $(BUILD)/5_route.odb $(SDC_FILES) $(KIT_FILES) $(GDS_FILES),FINAL_,\
+	  $(BUILD)/5_eco.odb $(SDC_FILES) $(KIT_FILES) $(GDS_FILES),FINAL_,\
 	  ( $(OPENROAD) flow/final.tcl && $(STREAM_GDS) && \
 	  $(LAYOUT_IMAGE) -rd def_file=$(BUILD)/6_final.def -rd image=$(BUILD)/reports/final.png ))
 
@@ -139,7 +145,7 @@ abstract: $(if $(filter 6_final,$(ABSTRACT_SOURCE)),final,place)
 
 # VERIFICATION
 MODEL_FILES := rtl/common/sde_pkg.sv model/sde_model_pkg.sv model/sde_scene_pkg.sv model/model_tb.sv
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CHECK_SDC := constraints/$(LEVEL)/func.sdc constraints/$(LEVEL)/shift.sdc
 
 .PHONY: model-check function check early xcheck ci signoff own-checks
@@ -198,5 +204,8 @@ own-checks:
 	    openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
 	done; \
 	scripts/xcheck.sh || status=1; \
+	scripts/scan_shift.py sde_correlator build/sde_correlator/6_final.v || status=1; \
+	scripts/scan_shift.py priego_sde build/priego_sde/6_final.v build/sde_correlator/6_final.v || status=1; \
+	scripts/flat_timing.sh build/flat || status=1; \
 	exit $$status
 

@@ -13,7 +13,7 @@ if {$routed} {
 }
 load_checkpoint $::env(ABSTRACT_SOURCE)
 if {$routed} {
-  read_spef $build/6_final.spef
+  read_spef $build/6_final_$corner.spef
 } else {
   estimate_parasitics -placement
 }
@@ -45,7 +45,9 @@ if {$corner eq "slow"} {
   # constraints are written in function mode, as sign-off reads them.
   if {$routed} {
     file copy -force $build/6_final.v $views/$level.v
-    file copy -force $build/6_final.spef $views/$level.spef
+    foreach view_corner {slow typ fast} {
+      file copy -force $build/6_final_$view_corner.spef $views/${level}_$view_corner.spef
+    }
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     write_sdc -no_timestamp $views/$level.sdc
   }

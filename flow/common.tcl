@@ -29,7 +29,43 @@ proc read_constraints {} {
     read_sdc $sdc
   }
   unset_case_analysis [get_ports {scan_en test_mode}]
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_wire_rc
+}
+
+# The platform's wire RC for each layer, with the capacitance scaled at each
+# corner as the sign-off extraction scales it: the flow's estimates then see
+# the long wires that sign-off sees.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc read_wire_rc {} {
+  set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach corner $::env(CORNERS) {
+    set scale [dict get $::capacitance_scale $corner]
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.+)$} $line -> command arguments]} {
+        continue
+      }
+      set at [lsearch -exact $arguments -capacitance]
+      if {$at >= 0} {
+        lset arguments $at+1 [expr {[lindex $arguments $at+1] * $scale}]
+      }
+      $command -corner $corner {*}$arguments
+    }
+  }
+}
+
+# A SPEF for each corner from the nominal extraction, by its capacitance unit.
+proc write_corner_spefs {nominal} {
+  set handle [open $nominal]
+  set text [read $handle]
+  close $handle
+  dict for {corner scale} $::capacitance_scale {
+    set handle [open [file rootname $nominal]_$corner.spef w]
+    puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $handle
+  }
 }
 
 proc load_checkpoint {stage} {

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_checkpoint 5_route
+load_checkpoint 5_eco
 
 # FILL
 # Filler cells only: the kit's decap cells break Metal1 spacing (M1.b).
@@ -17,11 +17,14 @@ write_verilog -remove_cells $::env(FINAL_FILL_CELLS) $build/6_final.v
 write_verilog -include_pwr_gnd -remove_cells $::env(FINAL_FILL_CELLS) $build/6_final_pg.v
 
 # EXTRACTED TIMING
-# OpenRCX with the flow's rules, read at each corner; sign-off extracts again.
+# OpenRCX with the flow's rules at nominal, scaled for each corner.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+write_corner_spefs $build/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build/6_final_$corner.spef
+}
 tee -file $reports/final_setup.txt -quiet {
   report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 3

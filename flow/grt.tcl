@@ -22,8 +22,11 @@ tee -file $reports/grt_congestion.txt -quiet {
 
 # REPAIR ON GLOBAL ROUTES
 # Slew and load first, then setup at the slow corner and hold at the fast
-# one. Each round is legalized and its nets routed again incrementally.
+# one. Each round is legalized and its nets routed again incrementally. The
+# slew limit is tightened for the repair, so that a weak gate left far from
+# its load gets a buffer here; once extracted, such a wire costs up to 2 ns.
 estimate_parasitics -global_routing
+set_max_transition $::env(GRT_MAX_SLEW) [current_design]
 tee -file $reports/grt_before_repair.txt -quiet {report_worst_slack -max -digits 3}
 tee -file $reports/grt_before_repair.txt -append -quiet {report_worst_slack -min -digits 3}
 repair_design

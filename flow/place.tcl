@@ -10,6 +10,11 @@ set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 # with scan flops.
 global_placement -routability_driven -density $::env(PLACE_DENSITY)
 
+# LEVEL PLACEMENT STEPS
+if {[file exists flow/${level}_place.tcl]} {
+  source flow/${level}_place.tcl
+}
+
 # SCAN CHAINS
 # OpenROAD's planner serves where the chains fill the RTL's scan ports from 0
 # up in one clock. Elsewhere the chains are stitched to the named ports by

@@ -39,16 +39,27 @@ CTS_SETUP_MARGIN := 0.1
 CTS_HOLD_MARGIN := 0.03
 
 # GLOBAL ROUTE
-# Capacity held back on each layer, most on Metal2 for pin access.
-GRT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
-# Setup reads about 0.6 ns worse on global routes than once extracted, so the
-# repair there aims at zero; the hold margin covers the extracted fast corner.
-GRT_SETUP_MARGIN := 0.0
-GRT_HOLD_MARGIN := 0.03
+# Capacity held back on each layer. The top's cells are sparse outside the
+# channels, and the column's vertical tracks are short, so less is held back
+# than in the partition.
+GRT_LAYER_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4 0.05 Metal5 0.05
+# Setup on global routes reads close to the extracted figure once the slew
+# limit below is kept. Hold read 0.05 ns better there than extracted at the
+# fast corner (run r6), which the hold margin covers.
+GRT_SETUP_MARGIN := 0.05
+GRT_HOLD_MARGIN := 0.08
+GRT_MAX_SLEW := 1.0
 
 # DETAILED ROUTE
 # Rounds of antenna repair after the first detailed route.
 DRT_ANTENNA_ROUNDS := 3
+
+# ECO
+# Margins in ns for the repair on the extracted routed database.
+ECO_SETUP_MARGIN := 0.05
+ECO_HOLD_MARGIN := 0.02
+# Extracted output slew in ns above which a gate gets a buffer.
+ECO_MAX_SLEW := 1.0
 
 # FINAL
 # Filler cells only: the kit's decap cells break Metal1 spacing.

@@ -93,6 +93,21 @@ if {$west_x - $column_left < $::env(FLOORPLAN_COLUMN)} {
   utl::error FLW 6 "the top column is [format %.2f [expr {$west_x - $column_left}]] um wide, $::env(FLOORPLAN_COLUMN) wanted"
 }
 
+# BANK COLUMN KEEP-OUTS
+# West of the top column, cells may stand only in the channels inside the
+# pairs and in the middle gap, where the west pins' buffers belong. The banks
+# leave no vertical layer free, and the global router searches only near a
+# net's own pins, so a net from a gap to a channel would be routed over a
+# bank.
+set bank_edges [list $core_bottom $core_top]
+dict for {index inst} $banks {
+  lappend bank_edges [ord::dbu_to_microns [[$inst getBBox] yMin]] [ord::dbu_to_microns [[$inst getBBox] yMax]]
+}
+set bank_edges [lsort -real $bank_edges]
+foreach index {0 4 12 16} {
+  create_blockage -region [list $core_left [lindex $bank_edges $index] $column_left [lindex $bank_edges [expr {$index + 1}]]]
+}
+
 # PINS
 # Pixels, corners, clock and reset enter the west edge in the gap between the
 # middle bank pairs, the only place where all layers cross the column. Results

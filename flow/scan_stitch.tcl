@@ -71,7 +71,8 @@ proc first_stage {inst} {
 
 # CHAINS
 # Each clock's flops are split evenly over its ports and linked in bands 50 um
-# tall, alternating direction, by their global placement.
+# tall, alternating direction, by their global placement. A level may order
+# some flops first by a key of its own (scan_order_key).
 set scan_enable [[$block findBTerm scan_en] getNet]
 set report [open $reports/scan_chains.txt w]
 set ports_of [dict create]
@@ -85,6 +86,12 @@ dict for {clock indices} $ports_of {
   }
   set located {}
   foreach inst [dict get $flops $clock] {
+    set key [expr {[llength [info procs scan_order_key]] ? [scan_order_key $inst] : ""}]
+    if {$key ne ""} {
+      lassign $key band along
+      lappend located [list [expr {$band - 100}] $along $inst]
+      continue
+    }
     lassign [$inst getLocation] x y
     set band [expr {$y / [ord::microns_to_dbu 50]}]
     lappend located [list $band [expr {$band % 2 ? -$x : $x}] $inst]

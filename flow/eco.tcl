@@ -1,0 +1,151 @@
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_checkpoint 5_route
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+
+# GLOBAL ROUTES
+# Routed again from scratch, so that the router's own view of every net
+# agrees with the database before repair edits it incrementally.
+set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route
+
+# EXTRACTED PARASITICS
+# The routed nets as sign-off will see them, at each corner.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/5_route.spef
+write_corner_spefs $build/5_route.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build/5_route_$corner.spef
+}
+tee -file $reports/eco_before.txt -quiet {report_worst_slack -max -digits 3}
+tee -file $reports/eco_before.txt -append -quiet {report_worst_slack -min -digits 3}
+
+# A database that meets timing once extracted passes unchanged.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  save_checkpoint 5_eco
+  set report [open $reports/eco_summary.txt w]
+  puts $report [format "no repair: extracted setup %.3f ns at slow, hold %.3f ns at fast" $setup_slack $hold_slack]
+  close $report
+  exit
+}
+
+# REPAIR
+# Sizing and buffering on the extracted nets; every cell that repair leaves
+# alone keeps its place.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# LONG WIRES
+# A gate whose extracted slew exceeds ECO_MAX_SLEW at the slow corner gets a
+# buffer beside it to drive the wire. The resizer's own rebuffering cannot
+# build its trees from routes that the detailed router has already changed.
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+set drivers [dict create]
+tee -file $reports/eco_slew.txt -quiet {report_check_types -max_slew -violators -scenes slow}
+set handle [open $reports/eco_slew.txt]
+set lines [split [read $handle] "\n"]
+close $handle
+foreach line $lines {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    continue
+  }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal] && ![[[$candidate getInst] getMaster] isBlock]} {
+      dict set drivers [$net getName] [$candidate getInst]
+    }
+  }
+}
+set long 0
+dict for {net_name inst} $drivers {
+  lassign [$inst getLocation] x y
+  insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_drive_$long -net_name eco_drive_net_$long
+  incr long
+}
+utl::info FLW 30 "$long long wires buffered"
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# LEGALIZATION
+# New and resized cells are nudged one site and legalized with every other
+# cell locked, so that the incremental global route sees each of their nets.
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $site}] $y
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# REROUTE
+# The nets on new or resized cells lose their wires first.
+set nets 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr nets
+    }
+  }
+}
+global_route -end_incremental
+
+# The detailed router cannot read back every wire it wrote: a wire that
+# reaches a pin off its tracks has a diagonal step (DRT-1010). So every net is
+# routed again, on the guides of the global route above.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 31 "$rerouted nets routed again"
+
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set rounds 0
+while {[check_antennas] > 0 && $rounds < $::env(DRT_ANTENNA_ROUNDS)} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  incr rounds
+}
+check_placement -verbose
+global_connect
+
+save_checkpoint 5_eco
+
+set report [open $reports/eco_summary.txt w]
+puts $report "long wires buffered       $long"
+puts $report "cells added or resized    [llength $changed]"
+puts $report "nets on changed cells     $nets, and $rerouted nets routed again in all"
+puts $report "antenna repair rounds     $rounds"
+close $report
