@@ -713,11 +713,15 @@ section "routing layers" {
       }
     }
   }
+  set segment_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE]
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend faults "net [$net getName] on [[$shape getTechLayer] getName]"
+    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$code in $segment_codes && [[$decoder getLayer] getRoutingLevel] > $top_level} {
+        lappend faults "net [$net getName] on [[$decoder getLayer] getName]"
         break
       }
     }

@@ -19,6 +19,7 @@ common_cases=(
   "plan_chain_mixed_clock|check_floorplan|scan chains|clk_other"
   "plan_scan_out_open|check_floorplan|scan chains|chain 2"
   "plan_route_layer|check_floorplan|routing layers|ROUTE_MAX_LAYER"
+  "plan_wire_above_top|check_floorplan|routing layers|net scan_en on TopMetal1"
 )
 partition_cases=(
   "flow_macro_outside|check_flow|macros|outside the die"
