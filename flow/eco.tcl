@@ -26,11 +26,12 @@ foreach corner $::env(CORNERS) {
 tee -file $reports/eco_before.txt -quiet {report_worst_slack -max -digits 3}
 tee -file $reports/eco_before.txt -append -quiet {report_worst_slack -min -digits 3}
 
-# A database that meets timing once extracted passes unchanged.
+# A database that meets timing once extracted passes on as routed. It is
+# copied, not written again: extraction drops the router's patches.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 if {$setup_slack >= 0 && $hold_slack >= 0} {
-  save_checkpoint 5_eco
+  file copy -force $build/5_route.odb $build/5_eco.odb
   set report [open $reports/eco_summary.txt w]
   puts $report [format "no repair: extracted setup %.3f ns at slow, hold %.3f ns at fast" $setup_slack $hold_slack]
   close $report
