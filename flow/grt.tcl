@@ -16,9 +16,8 @@ set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-tee -file $reports/grt_congestion.txt -quiet {
-  global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
-}
+tee -file $reports/grt_congestion.txt -quiet \
+  [list global_route -congestion_report_file $reports/grt_congestion.rpt -verbose]
 
 # REPAIR ON GLOBAL ROUTES
 # Slew and load first, then setup at the slow corner and hold at the fast
