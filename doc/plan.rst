@@ -193,3 +193,11 @@ Top
 - The partitions form a 2x2 array: ``u_corr0`` (north-west) and ``u_corr1`` (north-east) in R0, ``u_corr2`` and ``u_corr3`` in MX, so every pin edge faces the spine. The west instances sit about 150 um from the crossbar and the east ones about 1,350 um, which sets the wire stages for all.
 - The die is 3,392.16 x 2,245.32 um, 7.62 mm2, with a ratio of 1.51: the bank column, its halo, the top column and the margins take 1,048.80 um of the width, the partitions and the channel the rest, and the two partition rows and the spine the height.
 - Power is on TopMetal1 (2.2 um on 50.4 um) and TopMetal2 (4.0 um on 100.8 um). TopMetal2 joins the partitions' TopMetal1 pins through a macro grid, and Metal5 stripes cross the banks' supply pins.
+- The banks block Metal2 and Metal4 over their whole area, so no vertical wire can cross a bank, and the global router only searches near a net's own pins. West of the top column, cells are therefore kept to the four channels and the middle gap, a net that reaches more than one channel is split at placement by a buffer for each channel at the column's edge, and the top's scan chains sweep each channel from the column and back. The first global route of the top found its overflow over the banks, not in the column or the spine (run record r6).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit be3b836, whose change (sizes above a word write all four byte lanes) came from the structure check, which found ``hsize[2]`` unread. After the freeze an RTL change needs a reason from a report, a review or a failing test. The bench reaches 99.7 % of lines and 99.0 % of branches in the partition and 99.8 % and 98.5 % at the top, and coverage runs in CI from the freeze on.
+
+At the freeze the die is 3,392.16 x 2,245.32 um, 7,616,485 um2, as the partitions' starting utilization (52 % planned, 53.3 % measured) and the floorplan above give it.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Setup figures are from the slow corner (1.08 V, 125 C) at 8.333 ns with 250 ps of setup uncertainty, 5 % derates and scan flops in. Up to placement the clocks are ideal and the wire parasitics estimated from placement; r4 has a built clock tree and parasitics from the global routes, and its hold figure is at the fast corner. No run has reached detailed routing or DRC.
+Setup figures are from the slow corner (1.08 V, 125 C) at 8.333 ns with 250 ps of setup uncertainty, 5 % derates and scan flops in. Up to placement the clocks are ideal and the wire parasitics estimated from placement; from r4 on, global-route rows have a built clock tree and parasitics from the global routes, and hold figures are at the fast corner. Rows marked sign-off are the ``signoff`` command's own figures on extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -128,4 +128,38 @@ Setup figures are from the slow corner (1.08 V, 125 C) at 8.333 ns with 250 ps o
      - 3,392.16 x 2,245.32
      - 10,093
 
-Records: ``r1_first_synthesis.rst`` (cell counts against the plan and the choice of 8 lanes), ``r2_placement.rst`` (outlines, placed timing at both levels), ``r3_rtl_paths.rst`` (the partition's long paths cut in the RTL) ``r4_partition_cts_grt.rst`` (the partition's clock tree and global route) and ``r5_two_cycle_paths.rst`` (two more paths over two cycles, the partition again through global route). The partition's placed layout ``sde_correlator_place.png``, congestion map ``sde_correlator_grt_congestion.png`` and worst paths ``sde_correlator_place_paths.txt`` and ``sde_correlator_grt_paths.txt`` are from r5; the top's ``priego_sde_place.png`` and ``priego_sde_place_paths.txt`` are from r5 too.
+   * - r6
+     - feaf103
+     - sde_correlator, 8 lanes
+     - routed, sign-off
+     - -0.495
+     - -5.16
+     - -0.004 (fast)
+     - 0
+     - pass
+     - 1,171.68 x 1,024.38
+     - 31,297
+   * - r6
+     - bb089e9
+     - sde_correlator, 8 lanes
+     - routed, sign-off
+     - +0.550
+     - 0
+     - +0.011 (fast)
+     - 0
+     - pass
+     - 1,171.68 x 1,024.38
+     - 31,297
+   * - r6
+     - bdbeae0
+     - priego_sde
+     - global route
+     - +0.026 (tree)
+     - 0
+     - +0.025 (fast, tree)
+     - 198
+     - not run
+     - 3,392.16 x 2,245.32
+     - 10,202
+
+Records: ``r1_first_synthesis.rst`` (cell counts against the plan and the choice of 8 lanes), ``r2_placement.rst`` (outlines, placed timing at both levels), ``r3_rtl_paths.rst`` (the partition's long paths cut in the RTL) ``r4_partition_cts_grt.rst`` (the partition's clock tree and global route) ``r5_two_cycle_paths.rst`` (two more paths over two cycles, the partition again through global route) and ``r6_routing.rst`` (the partition routed and signed off, the top's first global route). The partition's placed layout ``sde_correlator_place.png``, congestion map ``sde_correlator_grt_congestion.png`` and worst paths ``sde_correlator_place_paths.txt`` and ``sde_correlator_grt_paths.txt`` are from r5; the top's ``priego_sde_place.png`` and ``priego_sde_place_paths.txt`` are from r5 too. From r6: the routed partition ``sde_correlator_final.png`` (and its small copy), its worst setup and hold paths per mode and corner at sign-off ``sde_correlator_signoff_paths.txt``, and the top's first global-route congestion map ``priego_sde_grt_congestion.png``.
