@@ -124,8 +124,8 @@ route: grt
 	$(call run_stage,route,flow/common.tcl flow/route.tcl $(BUILD)/5_grt.odb $(SDC_FILES) $(KIT_FILES),ROUTE_ DRT_,\
 	  $(OPENROAD) flow/route.tcl)
 
-# Sizing and buffering on the extracted routed database, and the touched nets
-# routed again.
+# Sizing and buffering on the extracted routed database, and every net routed
+# again, when the extracted database misses timing.
 eco: route
 	$(call run_stage,eco,flow/common.tcl flow/eco.tcl $(BUILD)/5_route.odb $(SDC_FILES) $(KIT_FILES),ECO_ ROUTE_ DRT_ GRT_LAYER,\
 	  $(OPENROAD) flow/eco.tcl)

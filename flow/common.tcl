@@ -56,6 +56,18 @@ proc read_wire_rc {} {
   }
 }
 
+# Extracts the routed database at nominal, writes NAME.spef and a SPEF for
+# each corner beside it, and reads the loaded corners' SPEFs.
+proc read_extracted {name} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(BUILD)/$name.spef
+  write_corner_spefs $::env(BUILD)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(BUILD)/${name}_$corner.spef
+  }
+}
+
 # A SPEF for each corner from the nominal extraction, by its capacitance unit.
 proc write_corner_spefs {nominal} {
   set handle [open $nominal]

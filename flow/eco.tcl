@@ -16,13 +16,7 @@ global_route
 
 # EXTRACTED PARASITICS
 # The routed nets as sign-off will see them, at each corner.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/5_route.spef
-write_corner_spefs $build/5_route.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build/5_route_$corner.spef
-}
+read_extracted 5_route
 tee -file $reports/eco_before.txt -quiet {report_worst_slack -max -digits 3}
 tee -file $reports/eco_before.txt -append -quiet {report_worst_slack -min -digits 3}
 
@@ -107,22 +101,10 @@ foreach inst $locked {
 }
 
 # REROUTE
-# The nets on new or resized cells lose their wires first.
-set nets 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr nets
-    }
-  }
-}
-global_route -end_incremental
-
 # The detailed router cannot read back every wire it wrote: a wire that
 # reaches a pin off its tracks has a diagonal step (DRT-1010). So every net is
-# routed again, on the guides of the global route above.
+# routed again, on the guides of the global route.
+global_route -end_incremental
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -147,6 +129,6 @@ save_checkpoint 5_eco
 set report [open $reports/eco_summary.txt w]
 puts $report "long wires buffered       $long"
 puts $report "cells added or resized    [llength $changed]"
-puts $report "nets on changed cells     $nets, and $rerouted nets routed again in all"
+puts $report "nets routed again         $rerouted"
 puts $report "antenna repair rounds     $rounds"
 close $report

@@ -18,13 +18,7 @@ write_verilog -include_pwr_gnd -remove_cells $::env(FINAL_FILL_CELLS) $build/6_f
 
 # EXTRACTED TIMING
 # OpenRCX with the flow's rules at nominal, scaled for each corner.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/6_final.spef
-write_corner_spefs $build/6_final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build/6_final_$corner.spef
-}
+read_extracted 6_final
 tee -file $reports/final_setup.txt -quiet {
   report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 3
