@@ -104,16 +104,16 @@ pdn: floorplan
 	  $(OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call run_stage,place,flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $(wildcard flow/$(LEVEL)_place.tcl) flow/layout_image.py $(BUILD)/2_2_pdn.odb $(SDC_FILES) $(KIT_FILES),PLACE_ ROUTE_ DONT_USE,\
+	$(call run_stage,place,flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $(wildcard flow/$(LEVEL)_place.tcl flow/$(LEVEL)_legalize.tcl) flow/layout_image.py $(BUILD)/2_2_pdn.odb $(SDC_FILES) $(KIT_FILES),PLACE_ ROUTE_ DONT_USE,\
 	  ( $(OPENROAD) flow/place.tcl && $(LAYOUT_IMAGE) -rd def_file=$(BUILD)/3_place.def -rd image=$(BUILD)/reports/place.png ))
 
 cts: place
-	$(call run_stage,cts,flow/common.tcl flow/cts.tcl $(BUILD)/3_place.odb $(SDC_FILES) $(KIT_FILES),CTS_ ROUTE_ DONT_USE,\
+	$(call run_stage,cts,flow/common.tcl flow/cts.tcl $(wildcard flow/$(LEVEL)_legalize.tcl) $(BUILD)/3_place.odb $(SDC_FILES) $(KIT_FILES),CTS_ ROUTE_ DONT_USE,\
 	  $(OPENROAD) flow/cts.tcl)
 
 # The congestion maps come from the gui's heat map, which needs a display.
 grt: cts
-	$(call run_stage,grt,flow/common.tcl flow/diodes.tcl flow/grt.tcl flow/congestion_map.tcl flow/congestion_image.py \
+	$(call run_stage,grt,flow/common.tcl flow/diodes.tcl flow/macro_buffers.tcl flow/grt.tcl $(wildcard flow/$(LEVEL)_legalize.tcl) flow/congestion_map.tcl flow/congestion_image.py \
 	  $(BUILD)/4_cts.odb $(SDC_FILES) $(KIT_FILES),GRT_ ROUTE_,\
 	  ( $(OPENROAD) flow/grt.tcl && xvfb-run -a $(OPENROAD) -gui flow/congestion_map.tcl && \
 	  for map in $(BUILD)/reports/grt_congestion*.csv; do \
@@ -142,6 +142,12 @@ abstract: $(if $(filter 6_final,$(ABSTRACT_SOURCE)),final,place)
 	$(if $(ABSTRACT_SOURCE),,$(error $(LEVEL) is not a hardened block: no ABSTRACT_SOURCE))
 	$(call run_stage,abstract,flow/common.tcl flow/abstract.tcl $(BUILD)/$(ABSTRACT_SOURCE).odb $(wildcard $(BUILD)/6_final.spef) $(SDC_FILES) $(KIT_FILES),ABSTRACT_,\
 	  for corner in slow typ fast; do CORNERS=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done)
+
+# A script of one's own in the flow's environment, for diagnosis:
+# make tcl LEVEL=... TCL=script.tcl. It stamps nothing.
+.PHONY: tcl
+tcl:
+	$(OPENROAD) $(TCL)
 
 # VERIFICATION
 MODEL_FILES := rtl/common/sde_pkg.sv model/sde_model_pkg.sv model/sde_scene_pkg.sv model/model_tb.sv

@@ -3,17 +3,29 @@ source flow/common.tcl
 load_checkpoint 3_place
 set_dont_use $::env(DONT_USE)
 
+# LEGALIZATION
+# A level may give its own legalization in flow/LEVEL_legalize.tcl; the top
+# keeps each net from joining two places west of its top column.
+proc legalize {} {
+  detailed_placement
+}
+if {[file exists flow/${level}_legalize.tcl]} {
+  source flow/${level}_legalize.tcl
+}
+
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds clock nets too: leaves are clustered in
 # eights and the root is buffered every CTS_BUF_DISTANCE. The tree builder
 # follows the clock through the gates and gives each gated net its own tree.
+# A level may set the tree's non-default wire rule (CTS_APPLY_NDR).
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -repair_clock_nets
-detailed_placement
+  -repair_clock_nets \
+  {*}[expr {[info exists ::env(CTS_APPLY_NDR)] ? [list -apply_ndr $::env(CTS_APPLY_NDR)] : {}}]
+legalize
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the registers' mean clock arrival.
@@ -28,7 +40,7 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 
 # LEGALIZATION
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 

@@ -1,13 +1,24 @@
 source flow/common.tcl
 source flow/diodes.tcl
+source flow/macro_buffers.tcl
 
 set ::clock_tree_built 1
 load_checkpoint 4_cts
 set_dont_use $::env(DONT_USE)
 
+# LEGALIZATION
+# A level may give its own legalization in flow/LEVEL_legalize.tcl; the top
+# keeps each net from joining two places west of its top column.
+proc legalize {} {
+  detailed_placement
+}
+if {[file exists flow/${level}_legalize.tcl]} {
+  source flow/${level}_legalize.tcl
+}
+
 # EDGE DIODES
 add_boundary_diodes
-detailed_placement
+legalize
 global_connect
 
 # GLOBAL ROUTE
@@ -28,16 +39,17 @@ estimate_parasitics -global_routing
 set_max_transition $::env(GRT_MAX_SLEW) [current_design]
 tee -file $reports/grt_before_repair.txt -quiet {report_worst_slack -max -digits 3}
 tee -file $reports/grt_before_repair.txt -append -quiet {report_worst_slack -min -digits 3}
+buffer_macro_outputs $::env(GRT_MACRO_OUTPUT_CAP) sg13g2_buf_4
 repair_design
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
 
 # ANTENNAS

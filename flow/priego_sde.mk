@@ -37,6 +37,9 @@ CTS_CLUSTER_SIZE := 8
 CTS_BUF_DISTANCE := 100
 CTS_SETUP_MARGIN := 0.1
 CTS_HOLD_MARGIN := 0.03
+# No wider spacing on the tree's nets: with it, the global route gave up one
+# clock net's rule each round and did not end in 50 rounds (run r6).
+CTS_APPLY_NDR := none
 
 # GLOBAL ROUTE
 # Capacity held back on each layer. The top's cells are sparse outside the
@@ -49,6 +52,9 @@ GRT_LAYER_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4 0.05 Metal5 0.05
 GRT_SETUP_MARGIN := 0.05
 GRT_HOLD_MARGIN := 0.08
 GRT_MAX_SLEW := 1.0
+# Estimated load in pF above which a macro output gets a buffer at its pin:
+# 70 % of the SRAMs' 64 fF limit.
+GRT_MACRO_OUTPUT_CAP := 0.045
 
 # DETAILED ROUTE
 # Rounds of antenna repair after the first detailed route.

@@ -1,101 +1,97 @@
-set block [ord::get_db_block]
+source flow/priego_sde_legalize.tcl
 
-# BANK CHANNELS
-# Each facing pair of banks has its channel between them; west of the top
-# column nothing else is placeable. A channel is its y range and the column's
-# west edge.
-set bank_edges {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match $::env(FLOORPLAN_BANKS) [$inst getName]]} {
-    lappend bank_edges [[$inst getBBox] yMin] [[$inst getBBox] yMax]
-  }
-}
-set bank_edges [lsort -integer $bank_edges]
-if {[llength $bank_edges] != 16} {
-  utl::error FLW 20 "[expr {[llength $bank_edges] / 2}] banks found, 8 expected"
-}
-set bank_box [[lindex [find_macros $::env(FLOORPLAN_BANKS) 8] 0] getBBox]
-set bank_east [expr {[$bank_box xMax] + [ord::microns_to_dbu $::env(FLOORPLAN_HALO)]}]
-set channels {}
-for {set index 1} {$index < 16} {incr index 4} {
-  lappend channels [list [lindex $bank_edges $index] [lindex $bank_edges [expr {$index + 1}]]]
-}
-
-# The channel that a point west of the column lies in, or -1.
-proc channel_of {x y} {
-  global channels bank_east
-  if {$x >= $bank_east} {
-    return -1
-  }
-  set index 0
-  foreach channel $channels {
-    lassign $channel bottom top
-    if {$y >= $bottom && $y <= $top} {
-      return $index
-    }
-    incr index
-  }
-  return -1
-}
-
-# A bank's pins lie on its edge toward the channel.
-proc iterm_channel {iterm} {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set x [$box xMin]
-    set y [expr {[$inst getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]
+# BAND BUFFER CELLS
+# The channels inside the pairs belong to the band buffer. Each cell that
+# serves one bank pin is set beside it: the tie cells of its test and mask
+# inputs and the capture flop of each data output, each in the rows nearest
+# its bank, and the pair multiplexer that takes both banks' capture flops of
+# a bit midway between them. Every other cell that the global placer left in
+# a channel moves to the column's edge at its height. Legalization then moves
+# them by a few sites. (Soft keep-outs over the channels made the global
+# placer diverge.)
+set row_height [ord::microns_to_dbu 3.78]
+set halo [ord::microns_to_dbu $::env(FLOORPLAN_HALO)]
+set set_cells 0
+set middles [dict create]
+set set_in_channel [dict create]
+foreach bank [find_macros $::env(FLOORPLAN_BANKS) 8] {
+  set box [$bank getBBox]
+  set channel [iterm_channel [$bank findITerm A_CLK]]
+  lassign [lindex $channels $channel] bottom top
+  # Rows counted from the bank's edge into the channel.
+  if {[$bank getOrient] eq "R0"} {
+    set row_y [list [expr {$top - $halo - $row_height}] [expr {$top - $halo - 2 * $row_height}]]
   } else {
-    lassign [$inst getLocation] x y
+    set row_y [list [expr {$bottom + $halo}] [expr {$bottom + $halo + $row_height}]]
   }
-  return [channel_of $x $y]
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isInputSignal]} {
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[$other isOutputSignal] && [string match sg13g2_tie* [[$inst getMaster] getName]]
+            && [llength [$net getITerms]] == 2} {
+          $inst setLocation $x [lindex $row_y 0]
+          dict set set_in_channel $inst 1
+          incr set_cells
+        }
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach other [$net getITerms] {
+        set flop [$other getInst]
+        if {![$other isInputSignal] || [$flop findITerm Q] eq "NULL"} {
+          continue
+        }
+        $flop setLocation [expr {$x - [[$flop getMaster] getWidth] / 2}] [lindex $row_y 1]
+        dict set set_in_channel $flop 1
+        incr set_cells
+        foreach load [[[$flop findITerm Q] getNet] getITerms] {
+          set inst [$load getInst]
+          if {[$load isInputSignal] && [$inst findITerm Q] eq "NULL" && ![[$inst getMaster] isBlock]} {
+            dict lappend middles [$inst getName] $x
+            dict set middle_y [$inst getName] [expr {($bottom + $top) / 2}]
+          }
+        }
+      }
+    }
+  }
+}
+dict for {name xs} $middles {
+  set inst [$block findInst $name]
+  $inst setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] [dict get $middle_y $name]
+  dict set set_in_channel $inst 1
+  incr set_cells
+}
+set moved 0
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  if {![[$inst getMaster] isBlock] && ![dict exists $set_in_channel $inst] && [channel_of $x $y] in {0 1 2 3}} {
+    $inst setLocation [expr {$bank_east + [ord::microns_to_dbu 2]}] $y
+    incr moved
+  }
+}
+utl::info FLW 24 "$set_cells band buffer cells set beside their bank pins, $moved other cells out of the channels"
+
+set fenced [fence_channel_cells]
+utl::info FLW 25 "$fenced cells fenced in the channels"
+
+# The rest of the placement step legalizes with the cells that repair puts in
+# the channels fenced too.
+rename detailed_placement detailed_placement_unfenced
+proc detailed_placement {args} {
+  fence_channel_cells
+  detailed_placement_unfenced {*}$args
 }
 
 # CHANNEL FEEDS
-# A net with pins in more than one channel gets a buffer for each channel at
-# the column's edge, so that the net runs along the column and enters each
-# channel from the east. Clock nets are left to the tree.
-set feeds 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
-    continue
-  }
-  set driver_channel -1
-  set groups [dict create]
-  set clocked 0
-  foreach iterm [$net getITerms] {
-    set channel [iterm_channel $iterm]
-    if {[$iterm isOutputSignal]} {
-      set driver_channel $channel
-      if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
-        set clocked 1
-      }
-    } elseif {[$iterm isInputSignal] && $channel >= 0} {
-      set pin [[$iterm getMTerm] getName]
-      if {$pin in {CLK A_CLK}} {
-        set clocked 1
-      }
-      dict lappend groups $channel "[[$iterm getInst] getName]/$pin"
-    }
-  }
-  if {$clocked || $driver_channel >= 0 && [dict size $groups] == 1 && [dict exists $groups $driver_channel]} {
-    continue
-  }
-  if {[dict size $groups] < 2 && $driver_channel < 0} {
-    continue
-  }
-  dict for {channel pins} $groups {
-    if {$channel == $driver_channel} {
-      continue
-    }
-    lassign [lindex $channels $channel] bottom top
-    set location [list [ord::dbu_to_microns [expr {$bank_east + 400}]] [ord::dbu_to_microns [expr {($bottom + $top) / 2}]]]
-    insert_buffer -net [$net getName] -load_pins [lmap pin $pins {sta::find_pin $pin}] -buffer_cell sg13g2_buf_4 \
-      -location $location -buffer_name channel_feed_$feeds -net_name channel_feed_net_$feeds
-    incr feeds
-  }
-}
-utl::info FLW 21 "$feeds channel feed buffers"
+# A net that reaches more than one place west of the column gets a buffer for
+# each place at the column's edge, so that it runs along the column and enters
+# each place from the east. Clock nets are left to the tree.
+mend_channel_nets
 
 # SCAN ORDER IN THE CHANNELS
 # A chain sweeps each channel west along its lower half and back east along

@@ -42,6 +42,9 @@ GRT_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 GRT_SETUP_MARGIN := 0.05
 GRT_HOLD_MARGIN := 0.08
 GRT_MAX_SLEW := 1.0
+# Estimated load in pF above which a macro output gets a buffer at its pin:
+# 70 % of the SRAMs' 64 fF limit.
+GRT_MACRO_OUTPUT_CAP := 0.045
 
 # DETAILED ROUTE
 # Rounds of antenna repair after the first detailed route.

@@ -1,0 +1,209 @@
+# BANK COLUMN PLACES
+# The banks leave no vertical layer free, and the global router searches only
+# near a net's own pins. West of the top column, cells stand in the channels
+# inside the four pairs and in the middle gap, and a net may reach only one
+# of these places besides the column, or it is routed over a bank.
+# Sourced by the placement, clock tree and global route steps of the top.
+
+set block [ord::get_db_block]
+set bank_edges {}
+foreach inst [find_macros $::env(FLOORPLAN_BANKS) 8] {
+  lappend bank_edges [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+}
+set bank_edges [lsort -integer $bank_edges]
+set bank_box [[lindex [find_macros $::env(FLOORPLAN_BANKS) 8] 0] getBBox]
+set bank_east [expr {[$bank_box xMax] + [ord::microns_to_dbu $::env(FLOORPLAN_HALO)]}]
+# Places 0 to 3 are the pairs' channels from south to north, place 4 the
+# middle gap.
+set channels {}
+foreach index {1 5 9 13 7} {
+  lappend channels [list [lindex $bank_edges $index] [lindex $bank_edges [expr {$index + 1}]]]
+}
+
+# The place that a point lies in: -1 in the column or east of it, -2 west of
+# the column outside every place.
+proc channel_of {x y} {
+  global channels bank_east
+  if {$x >= $bank_east} {
+    return -1
+  }
+  set index 0
+  foreach channel $channels {
+    lassign $channel bottom top
+    if {$y >= $bottom && $y <= $top} {
+      return $index
+    }
+    incr index
+  }
+  return -2
+}
+
+# A bank's pins lie on its edge toward the channel.
+proc iterm_channel {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    set box [$inst getBBox]
+    set y [expr {[$inst getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]
+  } else {
+    lassign [$inst getLocation] x y
+  }
+  return [channel_of $x $y]
+}
+
+proc is_buffer {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+# Feed buffers are numbered on from those of earlier steps.
+set channel_feeds 0
+foreach inst [$block getInsts] {
+  if {[regexp {(?:^|/)channel_feed_(\d+)$} [$inst getName] -> digits]} {
+    set channel_feeds [expr {max($channel_feeds, [scan $digits %d] + 1)}]
+  }
+}
+
+# Every net that joins two places west of the column is mended: a buffer or
+# inverter that drives it from the west moves to the column's edge, and
+# otherwise each place that the driver is not in gets a buffer of its own at
+# the column's edge. Moves can make the driver's input net join two places, so
+# this repeats until no net does. Clock nets are left alone unless asked for,
+# since before the tree the tree builder replaces them. Returns the number of
+# changes; the caller legalizes.
+proc mend_channel_nets {{clocks 0}} {
+  global block channels bank_east
+  set edge_x [expr {$bank_east + [ord::microns_to_dbu 2]}]
+  set changes 0
+  for {set round 0} {$round < 20} {incr round} {
+    set changed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [llength [$net getITerms]] < 2} {
+        continue
+      }
+      set driver ""
+      set driver_place -1
+      set groups [dict create]
+      set clocked [expr {[$net getSigType] eq "CLOCK"}]
+      foreach iterm [$net getITerms] {
+        set place [iterm_channel $iterm]
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+          set driver_place $place
+        } elseif {[$iterm isInputSignal]} {
+          if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK A_CLK}} {
+            set clocked 1
+          }
+          if {$place != -1} {
+            dict lappend groups $place $iterm
+          }
+        }
+      }
+      if {$clocked && !$clocks} {
+        continue
+      }
+      set places [dict keys $groups]
+      if {$driver_place != -1 && $driver_place ni $places} {
+        lappend places $driver_place
+      }
+      if {[llength $places] < 2} {
+        continue
+      }
+      set driver_inst [expr {$driver eq "" ? "" : [$driver getInst]}]
+      if {$driver_inst ne "" && $driver_place != -1 && [is_buffer $driver_inst] && ![$driver_inst isFixed]} {
+        lassign [$driver_inst getLocation] x y
+        if {[$driver_inst getGroup] ne "NULL"} {
+          [$driver_inst getGroup] removeInst $driver_inst
+        }
+        $driver_inst setLocation $edge_x $y
+        incr changed
+        continue
+      }
+      set master [expr {$clocked ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+      dict for {place iterms} $groups {
+        if {$place == $driver_place} {
+          continue
+        }
+        set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+        set y [expr {[tcl::mathfunc::min {*}$ys] / 2 + [tcl::mathfunc::max {*}$ys] / 2}]
+        set pins [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $master \
+          -location [list [ord::dbu_to_microns $edge_x] [ord::dbu_to_microns $y]] \
+          -buffer_name channel_feed_$::channel_feeds -net_name channel_feed_net_$::channel_feeds
+        incr ::channel_feeds
+        incr changed
+      }
+    }
+    incr changes $changed
+    if {$changed == 0} {
+      utl::info FLW 22 "$changes changes to nets that joined places west of the column"
+      return $changes
+    }
+  }
+  utl::error FLW 23 "nets still join places west of the column after 20 rounds"
+}
+
+# CHANNEL FENCES
+# Each pair's channel is an exclusive region. Its group holds the cells that
+# stand in it when a legalization starts: the band buffer's cells, set there
+# at placement, and the buffers that the tree builder and repair put among
+# them. Legalization keeps the group in the channel and every other cell out.
+proc channel_group {index} {
+  global block channels bank_east
+  set name channel_${index}_cells
+  set group [$block findGroup $name]
+  if {$group ne "NULL"} {
+    return $group
+  }
+  lassign [lindex $channels $index] bottom top
+  set region [odb::dbRegion_create $block channel_$index]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [[$block getDieArea] xMin] $bottom $bank_east $top
+  return [odb::dbGroup_create $region $name]
+}
+
+# The middle gap is one row between the halos and carries the west pins'
+# wires to the column: a cell there, such as a port buffer, moves to the
+# column's edge, since it could not be legalized within reach of the column
+# from the gap's far end.
+proc fence_channel_cells {} {
+  global block bank_east
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set place [channel_of $x $y]
+    if {$place in {0 1 2 3}} {
+      [channel_group $place] addInst $inst
+      incr count
+    } elseif {$place != -1} {
+      $inst setLocation [expr {$bank_east + [ord::microns_to_dbu 2]}] $y
+    }
+  }
+  return $count
+}
+
+# Legalization after the tree and each repair: every net mended first, clock
+# nets too, then the new cells in the channels fenced.
+proc legalize {} {
+  mend_channel_nets 1
+  fence_channel_cells
+  detailed_placement
+}
