@@ -159,10 +159,23 @@ proc mend_channel_nets {{clocks 0}} {
 }
 
 # CHANNEL FENCES
-# Each pair's channel is an exclusive region. Its group holds the cells that
-# stand in it when a legalization starts: the band buffer's cells, set there
-# at placement, and the buffers that the tree builder and repair put among
-# them. Legalization keeps the group in the channel and every other cell out.
+# The fences serve placement, where the cells of other units must leave the
+# channels. Later steps drop them: repair legalizes the buffers that it puts
+# along long wires itself, and the legalizer kept every cell outside a group
+# out of the fenced rows, so that 33 buffers in or beside a channel could not
+# be placed within reach (run r7).
+foreach group [$block getGroups] {
+  if {[string match channel_*_cells [$group getName]]} {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+}
+
+# At placement each pair's channel is an exclusive region, and its group
+# holds the cells that stand in it when a legalization starts: the band
+# buffer's cells, set there by the placement step, and the buffers that
+# repair puts among them.
 proc channel_group {index} {
   global block channels bank_east
   set name channel_${index}_cells
@@ -201,9 +214,8 @@ proc fence_channel_cells {} {
 }
 
 # Legalization after the tree and each repair: every net mended first, clock
-# nets too, then the new cells in the channels fenced.
+# nets too.
 proc legalize {} {
   mend_channel_nets 1
-  fence_channel_cells
   detailed_placement
 }
