@@ -24,18 +24,66 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $views/${lev
 # The abstract and the hand-off set come with the slow session.
 if {$corner eq "slow"} {
   # ABSTRACT
-  # The cover obstructions reach down over the pins on the die edge, which
-  # would leave the top no way in. They are cut back to halfway between the die
-  # edge and the core, clear of both the pins and the rails, since the partition
-  # has nothing but pins below its core.
+  # The obstructions cover the whole block on every layer that it uses, with
+  # a window over each signal pin on the pin's own layer, a spacing wide on
+  # each side, so that the top reaches a pin only in its own layer from the
+  # die edge. Cutting the cover back along the edge, as before, let the top's
+  # wires touch the partition's own wires there (sign-off LVS, run r7).
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
-  set clear [format %g [expr {[ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]] / 2}]]
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set width [$die xMax]
+  set height [$die yMax]
+  set windows [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMin] != [$die yMin]} {
+          utl::error FLW 40 "pin [$bterm getName] is not on the south edge; the abstract's windows assume it"
+        }
+        dict lappend windows [[$box getTechLayer] getName] [list [$box xMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
   set handle [open $views/$level.lef]
   set text [read $handle]
   close $handle
   set start [string first "\n  OBS" $text]
-  set obstructions [string range $text $start end]
-  regsub -all {(RECT\s+\S+\s+)0(\s)} $obstructions "\\1$clear\\2" obstructions
+  if {$start < 0} {
+    utl::error FLW 41 "no obstructions in the abstract"
+  }
+  set layers [regexp -all -inline {LAYER\s+(\S+)\s*;} [string range $text $start end]]
+  set obstructions "\n  OBS\n"
+  foreach {- layer} $layers {
+    append obstructions "    LAYER $layer ;\n"
+    set rects {}
+    if {[dict exists $windows $layer]} {
+      set space [[[ord::get_db_tech] findLayer $layer] getSpacing]
+      set pins [lsort -integer -index 0 [dict get $windows $layer]]
+      set top [expr {[tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 2}]] + $space}]
+      lappend rects [list 0 $top $width $height]
+      set from 0
+      foreach pin $pins {
+        lassign $pin left right
+        if {$left - $space > $from} {
+          lappend rects [list $from 0 [expr {$left - $space}] $top]
+        }
+        set from [expr {$right + $space}]
+      }
+      if {$from < $width} {
+        lappend rects [list $from 0 $width $top]
+      }
+    } else {
+      lappend rects [list 0 0 $width $height]
+    }
+    foreach rect $rects {
+      append obstructions "     RECT [join [lmap value $rect {format %g [ord::dbu_to_microns $value]}]] ;\n"
+    }
+  }
+  append obstructions "  END\nEND $level\nEND LIBRARY\n"
   set handle [open $views/$level.lef w]
   puts -nonewline $handle "[string range $text 0 [expr {$start - 1}]]$obstructions"
   close $handle

@@ -20,14 +20,23 @@ read_extracted 5_route
 tee -file $reports/eco_before.txt -quiet {report_worst_slack -max -digits 3}
 tee -file $reports/eco_before.txt -append -quiet {report_worst_slack -min -digits 3}
 
-# A database that meets timing once extracted passes on as routed. It is
-# copied, not written again: extraction drops the router's patches.
+# A database that meets timing at every loaded corner and the libraries'
+# slew and load limits once extracted passes on as routed. It is copied, not
+# written again: extraction drops the router's patches. Hold is judged at the
+# slow corner too, where an SRAM's hold time missed at the top (run r7).
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+set hold_slack [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {
+  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]
+}]]
+tee -file $reports/eco_electrical.txt -quiet {report_check_types -max_slew -max_capacitance -violators}
+set handle [open $reports/eco_electrical.txt]
+set electrical [regexp -all {\(VIOLATED\)} [read $handle]]
+close $handle
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
   file copy -force $build/5_route.odb $build/5_eco.odb
   set report [open $reports/eco_summary.txt w]
-  puts $report [format "no repair: extracted setup %.3f ns at slow, hold %.3f ns at fast" $setup_slack $hold_slack]
+  puts $report [format "no repair: extracted setup %.3f ns at slow, hold %.3f ns, no slew or load violation" \
+    $setup_slack $hold_slack]
   close $report
   exit
 }
@@ -74,6 +83,10 @@ dict for {net_name inst} $drivers {
   incr long
 }
 utl::info FLW 30 "$long long wires buffered"
+
+# Slew and load against the libraries' limits, such as an SRAM input's
+# 0.6 ns, which a buffer beside the driver does not mend.
+repair_design
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -12,7 +12,14 @@ foreach inst [find_macros $::env(FLOORPLAN_BANKS) 8] {
 }
 set bank_edges [lsort -integer $bank_edges]
 set bank_box [[lindex [find_macros $::env(FLOORPLAN_BANKS) 8] 0] getBBox]
-set bank_east [expr {[$bank_box xMax] + [ord::microns_to_dbu $::env(FLOORPLAN_HALO)]}]
+# East of the banks' edge every layer is free, so a pin there counts as in
+# the column. Cells moved or added for the column go 10 um inside its west
+# edge (the banks' halo), since legalization moves them by a few sites and a
+# cell legalized back west of the banks' edge would be mended again (run r7:
+# chains of up to five feed buffers, one of them on a bank clock).
+set bank_east [$bank_box xMax]
+set column_west [expr {$bank_east + [ord::microns_to_dbu $::env(FLOORPLAN_HALO)]}]
+set column_edge [expr {$column_west + [ord::microns_to_dbu 10]}]
 # Places 0 to 3 are the pairs' channels from south to north, place 4 the
 # middle gap.
 set channels {}
@@ -71,13 +78,8 @@ proc is_buffer {inst} {
   return [expr {$inputs == 1 && $outputs == 1}]
 }
 
-# Feed buffers are numbered on from those of earlier steps.
+# Feed buffers take the first free number.
 set channel_feeds 0
-foreach inst [$block getInsts] {
-  if {[regexp {(?:^|/)channel_feed_(\d+)$} [$inst getName] -> digits]} {
-    set channel_feeds [expr {max($channel_feeds, [scan $digits %d] + 1)}]
-  }
-}
 
 # Every net that joins two places west of the column is mended: a buffer or
 # inverter that drives it from the west moves to the column's edge, and
@@ -87,8 +89,8 @@ foreach inst [$block getInsts] {
 # since before the tree the tree builder replaces them. Returns the number of
 # changes; the caller legalizes.
 proc mend_channel_nets {{clocks 0}} {
-  global block channels bank_east
-  set edge_x [expr {$bank_east + [ord::microns_to_dbu 2]}]
+  global block channels column_edge
+  set edge_x $column_edge
   set changes 0
   for {set round 0} {$round < 20} {incr round} {
     set changed 0
@@ -142,6 +144,9 @@ proc mend_channel_nets {{clocks 0}} {
         set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
         set y [expr {[tcl::mathfunc::min {*}$ys] / 2 + [tcl::mathfunc::max {*}$ys] / 2}]
         set pins [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        while {[$block findInst channel_feed_$::channel_feeds] ne "NULL"} {
+          incr ::channel_feeds
+        }
         insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $master \
           -location [list [ord::dbu_to_microns $edge_x] [ord::dbu_to_microns $y]] \
           -buffer_name channel_feed_$::channel_feeds -net_name channel_feed_net_$::channel_feeds
@@ -177,7 +182,7 @@ foreach group [$block getGroups] {
 # buffer's cells, set there by the placement step, and the buffers that
 # repair puts among them.
 proc channel_group {index} {
-  global block channels bank_east
+  global block channels column_west
   set name channel_${index}_cells
   set group [$block findGroup $name]
   if {$group ne "NULL"} {
@@ -186,7 +191,7 @@ proc channel_group {index} {
   lassign [lindex $channels $index] bottom top
   set region [odb::dbRegion_create $block channel_$index]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [[$block getDieArea] xMin] $bottom $bank_east $top
+  odb::dbBox_create $region [[$block getDieArea] xMin] $bottom $column_west $top
   return [odb::dbGroup_create $region $name]
 }
 
@@ -195,7 +200,7 @@ proc channel_group {index} {
 # column's edge, since it could not be legalized within reach of the column
 # from the gap's far end.
 proc fence_channel_cells {} {
-  global block bank_east
+  global block column_edge
   set count 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
@@ -207,15 +212,72 @@ proc fence_channel_cells {} {
       [channel_group $place] addInst $inst
       incr count
     } elseif {$place != -1} {
-      $inst setLocation [expr {$bank_east + [ord::microns_to_dbu 2]}] $y
+      $inst setLocation $column_edge $y
     }
   }
   return $count
 }
 
-# Legalization after the tree and each repair: every net mended first, clock
-# nets too.
+# BANK CLOCKS
+# Each bank's clock must arrive no later than its capture registers'. The
+# tree builder balances the bank's clock pin against every other sink, and
+# flat timing found all eight banks 0.14 to 0.51 ns later than their capture
+# registers (run r7). Once the tree is built, each bank's clock pin joins the
+# net that feeds its capture gate, so that the gate and the capture tree come
+# after it; the branch it leaves is removed where nothing else hangs on it.
+proc clock_banks_before_capture {} {
+  global block
+  set joined 0
+  foreach bank [find_macros $::env(FLOORPLAN_BANKS) 8] {
+    # Names keep the netlist's escaped brackets.
+    set gate [$block findInst [string map {.u_bank/u_macro .u_capture_gate/u_cell} [$bank getName]]]
+    if {$gate eq "NULL"} {
+      utl::error FLW 26 "no capture gate for [$bank getName]"
+    }
+    set feed [[$gate findITerm CLK] getNet]
+    set pin [$bank findITerm A_CLK]
+    set old [$pin getNet]
+    if {$old eq $feed} {
+      continue
+    }
+    if {[llength [$feed getITerms]] >= 9} {
+      utl::warn FLW 27 "the net that feeds [$gate getName] has [llength [$feed getITerms]] pins; [$bank getName] keeps its branch"
+      continue
+    }
+    $pin disconnect
+    $pin connect $feed
+    incr joined
+    # The branch left behind: buffers that now drive nothing go.
+    while {$old ne "NULL" && [llength [$old getITerms]] == 1} {
+      set driver [lindex [$old getITerms] 0]
+      set inst [$driver getInst]
+      if {![$driver isOutputSignal] || ![is_buffer $inst]} {
+        break
+      }
+      set input ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old
+      set old $input
+    }
+  }
+  return $joined
+}
+
+# Legalization after the tree and each repair: the bank clocks joined first,
+# then every net mended, clock nets too.
 proc legalize {} {
+  global block
+  if {[$block findInst clkbuf_0_clk] ne "NULL"} {
+    set joined [clock_banks_before_capture]
+    if {$joined} {
+      utl::info FLW 28 "$joined bank clocks joined to their capture gates' feeds"
+    }
+  }
   mend_channel_nets 1
   detailed_placement
 }

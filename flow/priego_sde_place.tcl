@@ -70,7 +70,7 @@ set moved 0
 foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   if {![[$inst getMaster] isBlock] && ![dict exists $set_in_channel $inst] && [channel_of $x $y] in {0 1 2 3}} {
-    $inst setLocation [expr {$bank_east + [ord::microns_to_dbu 2]}] $y
+    $inst setLocation $column_edge $y
     incr moved
   }
 }
