@@ -61,7 +61,7 @@ The plan was reviewed before design work by reading it against the requirements,
      - North of the junction the top column carried 256 read-data nets, the write word and 48 bank controls, about 440 nets against about 450 usable vertical tracks, before its own logic.
      - high
      - Only one bank of each facing pair is read in a cycle, so each pair drives one 64-bit read bus. The column width is set from the track count at the first global route.
-     - first global route of the top, with the congestion map committed (run r6): the column and the spine held, and the overflow lay over the banks, where nets between channels were routed across them. Open, see run record r6
+     - first global route of the top, with the congestion map committed (run r6): the column and the spine held, and the overflow lay over the banks, where nets between channels were routed across them. With the band buffer's cells set beside their bank pins and no net reaching two places west of the column, the top's global route has no overflow and its detailed route no violation (run r7, congestion map committed). Closed for routing; the top's sign-off misses are listed in the pending list
    * - R11
      - A normalizer at one disparity a cycle needs about 560 partial products and 4,000 to 5,000 cells, which made each partition about 1,000 um tall and the die ratio about 1.39.
      - medium

@@ -65,7 +65,7 @@ Top
 
 The top was placed against the routed partition's views and its clock tree built (setup +0.063 ns, hold +0.030 ns at the tree against the first routed partition; +0.026 and +0.025 ns against the final one, in the run of make signoff). Its first global route did not converge: after 50 rounds it still overflowed by 6,893 edges, with usage at 27 % overall. The map below is of that route with 5 rounds and the clock nets' spacing rules removed.
 
-.. image:: priego_sde_grt_congestion.png
+.. image:: priego_sde_grt_congestion_r6.png
 
 The column and the spine held. The overflow lay over the banks: 2,051 of the overflowing edges had no vertical capacity at all, and the nets on them were the write word, the pair read buses and the buffers that repair had placed in the gaps between pairs, at the x of the bank pins they served. A bank leaves neither Metal2 nor Metal4 free, and the router only searches close to a net's own pins, so it never found the way round through the column. We tried, each judged at global route on the same placement or on a new one:
 

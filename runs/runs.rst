@@ -161,5 +161,27 @@ Setup figures are from the slow corner (1.08 V, 125 C) at 8.333 ns with 250 ps o
      - not run
      - 3,392.16 x 2,245.32
      - 10,202
+   * - r7
+     - f1f67e5
+     - sde_correlator, 8 lanes
+     - routed, sign-off PASS
+     - +0.514
+     - 0
+     - +0.007 (fast)
+     - 0
+     - pass
+     - 1,171.68 x 1,024.38
+     - 31,297
+   * - r7
+     - 4ba648d
+     - priego_sde
+     - routed, GDS, sign-off without DRC
+     - +0.330
+     - 0
+     - -0.122 (slow)
+     - 0
+     - 4 markers
+     - 3,392.16 x 2,245.32
+     - 10,190
 
-Records: ``r1_first_synthesis.rst`` (cell counts against the plan and the choice of 8 lanes), ``r2_placement.rst`` (outlines, placed timing at both levels), ``r3_rtl_paths.rst`` (the partition's long paths cut in the RTL) ``r4_partition_cts_grt.rst`` (the partition's clock tree and global route) ``r5_two_cycle_paths.rst`` (two more paths over two cycles, the partition again through global route) and ``r6_routing.rst`` (the partition routed and signed off, the top's first global route). The partition's placed layout ``sde_correlator_place.png``, congestion map ``sde_correlator_grt_congestion.png`` and worst paths ``sde_correlator_place_paths.txt`` and ``sde_correlator_grt_paths.txt`` are from r5; the top's ``priego_sde_place.png`` and ``priego_sde_place_paths.txt`` are from r5 too. From r6: the routed partition ``sde_correlator_final.png`` (and its small copy), its worst setup and hold paths per mode and corner at sign-off ``sde_correlator_signoff_paths.txt``, and the top's first global-route congestion map ``priego_sde_grt_congestion.png``.
+Records: ``r1_first_synthesis.rst`` (cell counts against the plan and the choice of 8 lanes), ``r2_placement.rst`` (outlines, placed timing at both levels), ``r3_rtl_paths.rst`` (the partition's long paths cut in the RTL) ``r4_partition_cts_grt.rst`` (the partition's clock tree and global route) ``r5_two_cycle_paths.rst`` (two more paths over two cycles, the partition again through global route) ``r6_routing.rst`` (the partition routed, the top's first global route) and ``r7_top_routing.rst`` (the partition signed off, the top routed and through sign-off without a verdict). The partition's placed layout ``sde_correlator_place.png``, congestion map ``sde_correlator_grt_congestion.png`` and worst paths ``sde_correlator_place_paths.txt`` and ``sde_correlator_grt_paths.txt`` are from r5; the top's ``priego_sde_place.png`` and ``priego_sde_place_paths.txt`` are from r5 too. From r6: the top's first global-route congestion map ``priego_sde_grt_congestion_r6.png``. From r7: the routed partition ``sde_correlator_final.png`` (and its small copy) and its worst paths at sign-off ``sde_correlator_signoff_paths.txt`` (written by ``scripts/path_excerpt.py``), the top's global-route congestion map with no overflow ``priego_sde_grt_congestion.png`` and the routed top ``priego_sde_final.png`` (and its small copy).

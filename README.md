@@ -2,9 +2,9 @@
 
 Priego-SDE is the stereo corner-disparity engine of an ADAS front-camera SoC, implemented in IHP SG13G2 for a 120 MHz core clock. It keeps the last 16 rows of a rectified stereo pair in a band buffer of eight 512x64 SRAMs, hands each corner from the corner detector to one of four copies of the correlator partition `sde_correlator`, and returns for every corner a 64-bit result with the disparity to 1/16 pixel, a normalized correlation score and a uniqueness flag, a fixed number of cycles after the corner was taken. Thresholds and frame size sit behind AHB-Lite on the fabric clock.
 
-![Routed partition, run r6](runs/sde_correlator_final_small.png)
+![Routed top, run r7](runs/priego_sde_final_small.png)
 
-The correlator partition after detailed routing (run r6): store A along the outer edge, store B along the spine edge with the pin gaps at both ends, and the lanes, sums, normalizer, peak and refinement logic between them.
+The top after detailed routing and fill (run r7): the band buffer's eight banks in four facing pairs down the west edge with their capture flops and pair multiplexers in the channels between them, the top column east of them, and the four correlator partitions around the spine. The routed partition is in `runs/sde_correlator_final.png`.
 
 ## Targets and results
 
@@ -16,30 +16,35 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 | block cycles per corner x lanes | at most 1,200 | 132 x 8 = 1,056 | bench `workload`, be3b836 |
 | latency less 4,160 / lanes | at most 380 | 852 - 520 = 332 | bench `workload`, be3b836 |
 | latency, one value for every corner | fixed | 852 cycles | bench, every run, be3b836 |
-| line and branch coverage | 90 % | partition 99.7 / 99.0 %, top 99.8 / 98.5 % | signoff coverage, r6 |
-| partition setup, slow, at sign-off | at least 0 | +0.550 ns | signoff, r6, bb089e9 |
-| partition hold, fast, at sign-off | at least 0 | +0.011 ns | signoff, r6, bb089e9 |
-| partition DRC, LVS, antenna, routing, IR drop | signoff | pass (IR drop 0.17 % against 1.5 %) | signoff, r6, bb089e9 |
-| partition electrical (slew, load, fanout) | signoff | one SRAM output 70.63 fF against 64 fF | signoff, r6, bb089e9 |
-| partition sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass, electrical open | signoff, r6, bb089e9 |
+| line and branch coverage | 90 % | partition 99.7 / 99.0 %, top 99.8 / 98.5 % | signoff coverage, r7 |
+| partition sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff, r7, flow f1f67e5 |
+| partition setup, slow / hold, fast, at sign-off | at least 0 | +0.514 / +0.007 ns | signoff, r7, f1f67e5 |
+| partition IR drop, power | 1.5 % | 0.17 %, 47.47 mW | signoff, r7, f1f67e5 |
 | partition starting utilization | 52 % | 53.3 % | r5, 651337d |
-| top outline ratio | about 1.5 | 3,392.16 x 2,245.32 um (7,616,485 um2), 1.51 | check_floorplan, r6 |
-| plain channel | at most 30 um | 29.76 um | check_floorplan, r6 |
-| partition cells (planned 18,000) | 1.5 x 36,000 | 31,297 synthesized | signoff size, r6 |
-| top cells (planned 13,000) | 1.5 x 26,000 | 10,202 synthesized | r6 |
-| top global route | no overflow | 198 edges over (best of eight attempts) | r6 |
-| top detailed route, GDS and sign-off | signoff | not reached | |
+| top outline ratio | about 1.5 | 3,392.16 x 2,245.32 um (7,616,485 um2), 1.51 | check_floorplan, r7 |
+| plain channel | at most 30 um | 29.76 um | check_floorplan, r7 |
+| partition cells (planned 18,000) | 1.5 x 36,000 | 31,297 synthesized | signoff size, r7 |
+| top cells (planned 13,000) | 1.5 x 26,000 | 10,190 synthesized | signoff size, r7 |
+| top global route | no overflow | none | r7, 4ba648d |
+| top detailed route | no violation | none, no antenna violation | r7, 4ba648d |
+| top setup, slow, at sign-off | at least 0 | +0.330 ns | signoff, r7, 4ba648d |
+| top hold at sign-off | at least 0 | -0.122 ns (slow), -0.061 ns (fast), 2 to 3 endpoints | signoff, r7, 4ba648d |
+| top electrical (slew, load, fanout) | signoff | 36 pins over slew (SRAM inputs up to 1.16 ns against 0.6), 11 over load, 2 clock buffers at fanout 16 | signoff, r7, 4ba648d |
+| top DRC and LVS | signoff | 4 spacing markers and 6 touches and 1 short where top wires meet the partitions' edges | signoff, r7, 4ba648d |
+| top scan shift on the final netlist | every chain | 20 of 20 chains pass | `scripts/scan_shift.py`, r7 |
+| bank clock no later than its capture registers | every bank | 8 of 8 banks 0.14 to 0.51 ns late | `scripts/flat_timing.sh`, r7 |
+| top sign-off verdict | SIGNOFF PASS | not signed off (misses above) | signoff, r7 |
 
 ## Closed and open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and its review (`doc/design_review.rst`), the reference model, the RTL at both levels (frozen at be3b836), the top-level testbench with coverage in CI, constraints for both modes at both levels, the four-state reset simulation and the scan shift simulation, and the partition from RTL to GDS with its views (LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC) and a whole sign-off run that ends OPEN: every check passes but electrical, where store A's `A_DOUT[6]` drives 70.63 fF against the SRAM's 64 fF limit.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and its review (`doc/design_review.rst`), the reference model, the RTL at both levels (frozen at be3b836), the top-level testbench with coverage in CI, constraints for both modes at both levels, the four-state reset simulation and the scan shift simulation, and the partition from RTL to GDS with its views (LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC) and a whole sign-off run that ends SIGNOFF PASS (run r7). The top routes globally with no overflow and in detail with no violation, its GDS streams, its 20 scan chains shift on the final netlist, and flat timing runs across both levels on extracted parasitics (run r7, `runs/r7_top_routing.rst`).
 
 Open:
 
-- The top is not routed. Its global route still overflows over the band buffer, where no vertical layer crosses a bank (R10, `runs/r6_routing.rst`); the best of eight attempts leaves 198 overflowing edges, mostly on the clock tree's branches to the bank clocks. Detailed route, GDS, flat timing on extracted parasitics, scan shift on the final top netlist and the top's sign-off wait on it.
-- The partition is not signed off: one SRAM output is over its load limit, since the repair on global routes leaves nets driven by an SRAM alone.
-- `make signoff` ran once and stopped at the top's global route.
+- The top is not signed off. Run r7 misses hold at 2 to 3 endpoints, the SRAM inputs' 0.6 ns slew limit at 36 pins, the load limit at 11 and the fanout limit at two gated-clock roots, and its wires touch the partitions' own wires along their pin edges (4 DRC markers, 6 LVS touches and a short), which the partition's old abstract left uncovered. The flow at c3b5a8f changes the abstract, joins each bank's clock to its capture gate's feed, stops the feed chains and makes the ECO judge hold at every corner and slew and load; that run (r8) is described in `runs/r7_top_routing.rst` as far as it went.
+- Every bank's clock arrives 0.14 to 0.51 ns after its capture registers' in run r7 (flat timing).
 - Mutants at the top: 24 of 30 against a bar of 26.
+- `make signoff` was not run from a clean checkout in this session; its stages were run one by one as recorded.
 - `signoff/pending` lists every sign-off item that fails, with its figure and cause.
 
 ## Use
@@ -49,6 +54,7 @@ The project needs the machine's `signoff` command (the sign-off tool), Yosys wit
 - `make ci` is the test command: the model check, the four-state reset simulation (`scripts/xcheck.sh`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement with `scripts/check_flow.tcl` and `scripts/check_floorplan.tcl`, and `signoff run --early` on the placed partition and the synthesized top.
 - `make synth|floorplan|pdn|place|cts|grt|route|eco|final LEVEL=sde_correlator` (or `LEVEL=priego_sde`) runs the flow stage by stage into `build/LEVEL`; a stage reruns when the content of its inputs changes. `make abstract LEVEL=sde_correlator` writes the partition's views into `build/sde_correlator/views`, each corner's Liberty in a session of its own.
 - `make signoff` builds both levels to GDS, runs `signoff` at both and then `make own-checks`: `check_flow.tcl` and `check_floorplan.tcl` on the final databases, the reset simulation, the scan shift simulation of both levels (`scripts/scan_shift.py`) and flat timing across both levels (`scripts/flat_timing.sh`).
+- `scripts/path_excerpt.py FOLDER` writes the worst setup and hold paths per mode and corner of a sign-off run's folder (as in `runs/sde_correlator_signoff_paths.txt`). `make tcl LEVEL=... TCL=script.tcl` runs a script of one's own in the flow's environment, for diagnosis; it stamps nothing.
 - `scripts/test_checks.sh LEVEL FOLDER` plants the damage in `tests/cases/` into copies of a placed database and expects each check to fail. It takes about 35 minutes at the partition and is run outside CI. `scripts/xcheck.sh --selftest` and `scripts/scan_shift.py --selftest` do the same for the two simulations.
 
 ## Layout of the repository
