@@ -105,7 +105,49 @@ Causes read from the reports and the layout:
 
 Run r8 (flow at c3b5a8f) answers each cause: the abstract covers the whole block but a window of one spacing round each signal pin on its own layer; each bank's clock pin joins the net that feeds its capture gate once the tree is built; cells for the column go 10 um inside it and a pin east of the banks' edge counts as in the column; the ECO judges hold at every loaded corner and the libraries' slew and load limits, and its repair path runs repair_design. The partition's views were written again with the new abstract (its database, timing views and sign-off are unchanged; its ECO still passes its database through). design.json now describes ``hresetn`` as an asynchronous reset, as the plan has it (cleared directly, release timed against ``hclk``); the rtl check then passes on r7's netlist.
 
-R8_RESULTS
+Run r8 (flow at c3b5a8f, against the partition's new abstract) went the whole way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r7 (4ba648d)
+     - r8 (c3b5a8f)
+   * - clock tree: setup / hold (ns, estimated)
+     - -0.351 / -0.044
+     - -0.453 / +0.030, 8 bank clocks joined to their capture gates' feeds, 11 nets mended
+   * - global route: overflow; setup / hold after repair (ns)
+     - 0; -0.006 / -0.032
+     - 0; -0.389 / -0.003
+   * - detailed route (s), violations
+     - 1,875, 0
+     - 1,591, 0
+   * - extracted before the ECO: setup / hold (ns)
+     - -0.453 / -0.244
+     - -0.774 / -0.067
+   * - ECO: gates buffered, nets routed again, time (s)
+     - 238, 18,753, 2,554
+     - 218, 18,035, 1,949
+   * - sign-off setup (ns)
+     - +0.330
+     - -0.234, one endpoint (crn_valid to u_dispatch/answer_full_reg)
+   * - sign-off hold (ns)
+     - -0.122 (slow), -0.061 (fast)
+     - -0.027 (typ), -0.069 (fast), 2 to 4 endpoints between load crossbar registers
+   * - sign-off electrical
+     - 36 slew, 11 load, 2 fanout
+     - 8 slew (banks 6 and 7's A_DIN[5], 1.112 ns against 0.595), 2 fanout
+   * - sign-off LVS, DRC
+     - 6 touches and a short; 4 markers
+     - LVS and DRC pass (DRC 2,042 s)
+   * - banks clocked after their capture registers (flat timing)
+     - 8 of 8, by 0.14 to 0.51 ns
+     - 0 of 8; each bank leads by 0.80 to 0.83 ns at slow
+   * - scan shift on the final netlist, check_floorplan
+     - 20 of 20 chains; every target
+     - 20 of 20 chains; every target
+
+The abstract's windows cured LVS and the bank clocks now lead their capture registers. The remaining misses are small in count but not closed: one setup path from the corner-valid input, whose budget counts from the mean clock arrival while its register is clocked 0.37 ns early; hold on a few scan paths inside the load crossbar, which the ECO's full reroute moved after it had repaired hold; one feed to two bank data pins; two gated-clock root buffers at a fanout of 16; one clock pin at 179 ps of slew at typ. The r8 sign-off was a whole run and is recorded in ``runs/signoff.csv``; its verdict and the pending rows are in the README and ``signoff/pending``. The extracted setup before the ECO was worse than in r7 (-0.774 against -0.453 ns) while the global-route estimate was -0.389 ns: on the top's long nets the estimate and the extraction still part by 0.4 to 0.5 ns, and an ECO that routes every net again ends wherever the new routes fall. Reading that gap, rather than another ECO round, is the next step.
 
 Not run or not checked
 ----------------------
@@ -113,4 +155,3 @@ Not run or not checked
 - A whole sign-off run of the top: DRC and the other checks ran as two ``--only`` runs, which give no verdict and were not recorded in ``runs/signoff.csv``.
 - ``make signoff`` from a clean checkout; every stage ran through make one level at a time.
 - A second make, started by mistake in the same folder while the partition's route ran, rebuilt the partition's stages up to global route with 6 threads and began a route of its own before it was stopped; that route's log overwrote part of the running route's log. The running route had read its input before. Place, clock tree and global route were then rebuilt with 8 threads and gave the same global-route database byte for byte, and every later stage's input hash matches its stamp.
-- Scan shift and flat timing on r8's netlists.
