@@ -37,7 +37,7 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 
 ## Closed and open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and its review (`doc/design_review.rst`), the reference model, the RTL at both levels (frozen at be3b836), the top-level testbench with coverage in CI, constraints for both modes at both levels, the four-state reset simulation and the scan shift simulation, and the partition from RTL to GDS with its views (LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC) and a whole sign-off run that ends SIGNOFF PASS (run r7). The top routes globally with no overflow and in detail with no violation, its GDS streams and passes LVS, its 20 scan chains shift on the final netlist, every bank's clock leads its capture registers, and flat timing runs across both levels on extracted parasitics (runs r7 and r8, `runs/r7_top_routing.rst`).
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and its review (`doc/design_review.rst`), the reference model, the RTL at both levels (frozen at be3b836), the top-level testbench with coverage in CI, constraints for both modes at both levels, the four-state reset simulation and the scan shift simulation, and the partition from RTL to GDS with its views (LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC) and a whole sign-off run that ends SIGNOFF PASS (run r7). The top routes globally with no overflow and in detail with no violation, its GDS streams and passes DRC and LVS, its 20 scan chains shift on the final netlist, every bank's clock leads its capture registers, and flat timing runs across both levels on extracted parasitics (runs r7 and r8, `runs/r7_top_routing.rst`).
 
 Open:
 
