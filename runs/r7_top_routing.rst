@@ -143,6 +143,9 @@ Run r8 (flow at c3b5a8f, against the partition's new abstract) went the whole wa
    * - banks clocked after their capture registers (flat timing)
      - 8 of 8, by 0.14 to 0.51 ns
      - 0 of 8; each bank leads by 0.80 to 0.83 ns at slow
+   * - flat timing: setup slow / hold fast (ns); port bits below budget
+     - +0.330 / -0.061; 53, worst -0.045 (u_corr1 ld_rsp_data[21], fast)
+     - -0.042 / -0.069; 7, worst -0.070 (u_corr2 job_valid, slow)
    * - scan shift on the final netlist, check_floorplan
      - 20 of 20 chains; every target
      - 20 of 20 chains; every target

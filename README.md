@@ -33,6 +33,7 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 | top DRC and LVS | signoff | LVS and DRC pass (r7: 4 markers, 6 touches and a short at the partitions' edges) | signoff, r8, c3b5a8f |
 | top scan shift on the final netlist | every chain | 20 of 20 chains pass | `scripts/scan_shift.py`, r7 and r8 |
 | bank clock no later than its capture registers | every bank | 8 of 8 lead by 0.80 to 0.83 ns at slow (r7: all late) | `scripts/flat_timing.sh`, r8, c3b5a8f |
+| partition ports against their budgets, flat timing | every bit | 7 bits below budget, worst -0.070 ns at u_corr2's `job_valid` (slow); flat setup -0.042 ns at slow, hold -0.069 ns at fast (r7: 53 bits, worst -0.045 ns) | `scripts/flat_timing.sh`, r8, c3b5a8f |
 | top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL as run: 24 checks pass; misses in slack, electrical, clocks and mutants; drc, lvs and record failed only on pending rows left from r6, since removed | signoff, r8, c3b5a8f |
 
 ## Closed and open
@@ -42,6 +43,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and its review (
 Open:
 
 - The top is not signed off. Run r8 misses setup at one endpoint (-0.234 ns, the corner-valid input into the dispatcher), hold at 2 to 4 scan paths inside the load crossbar (-0.069 ns), the SRAM input slew limit at one feed to two bank data pins, the fanout limit at two gated-clock root buffers (16 against 8) and the clock slew limit at one register (179 ps against 150). The top's extracted timing parts from its global-route estimate by 0.4 to 0.5 ns, and the ECO, which routes every net again, ends where the new routes fall (`runs/r7_top_routing.rst`).
+- Flat timing across both levels (r8): 7 partition port bits miss their budget, the worst u_corr2's `job_valid` by 0.070 ns at slow, and the flat setup is -0.042 ns at slow; these are our own script's figures, which sign-off does not check.
 - Mutants at the top: 24 of 30 against a bar of 26.
 - `make signoff` was not run from a clean checkout in this session; its stages were run one by one through make as recorded.
 - `signoff/pending` lists every sign-off item that fails, with its figure and cause.
