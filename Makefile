@@ -2,7 +2,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 LEVEL := sde_correlator
-THREADS := 4
+# Results repeat exactly at a fixed thread count; every recorded run used 8.
+THREADS := 8
 export LEVEL THREADS
 export BUILD := build/$(LEVEL)
 
@@ -192,11 +193,18 @@ ci:
 
 # SIGN-OFF
 # Both levels from their sources to GDS, sign-off at each, then our own
-# checks. Every step runs, and the target fails if any of them failed.
+# checks. Each level is made with none of the other's settings. The
+# partition's sign-off runs on 6 cores while the top is built. Every step
+# runs, and the target fails if any of them failed.
+LEVEL_MAKE = env -u MAKEFLAGS $(addprefix -u ,$(SETTINGS)) $(MAKE) --no-print-directory THREADS=$(THREADS)
 signoff:
-	$(MAKE) --no-print-directory final LEVEL=priego_sde
+	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/sde_correlator.toml || status=1; \
+	$(LEVEL_MAKE) abstract LEVEL=sde_correlator || exit 1; \
+	signoff run -j 6 signoff/sde_correlator.toml > build/signoff/sde_correlator.log 2>&1 & partition=$$!; \
+	$(LEVEL_MAKE) final LEVEL=priego_sde || status=1; \
+	wait $$partition || status=1; \
+	tail -n 60 build/signoff/sde_correlator.log; \
 	signoff run signoff/priego_sde.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
