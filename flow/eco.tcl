@@ -84,9 +84,25 @@ dict for {net_name inst} $drivers {
 }
 utl::info FLW 30 "$long long wires buffered"
 
+# ESTIMATES FOR REPAIR
+# The nets that repair makes or changes have no extracted values, and without
+# estimates the resizer sees only their pins (run r8: a 640 um feed to two
+# bank inputs left on an sg13g2_buf_1, 1.112 ns of slew at sign-off). From here
+# every net is estimated from its placement, with the level's wire
+# capacitance scale where it has one. (Estimates from the global routes are
+# refused once the incremental global route has begun: EST-0005.)
+if {[info exists ::env(ROUTE_WIRE_CAP_SCALE)]} {
+  dict for {corner scale} $::capacitance_scale {
+    dict set ::capacitance_scale $corner [expr {$scale * $::env(ROUTE_WIRE_CAP_SCALE)}]
+  }
+  read_wire_rc
+}
+estimate_parasitics -placement
+
 # Slew and load against the libraries' limits, such as an SRAM input's
-# 0.6 ns, which a buffer beside the driver does not mend.
-repair_design
+# 0.6 ns, which a buffer beside the driver does not mend, with ECO_SLEW_MARGIN
+# percent kept for the new routes.
+repair_design -slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -26,6 +26,9 @@ PDN_BLOCK_CONNECT := TopMetal1 TopMetal2
 # ROUTING
 ROUTE_MIN_LAYER := Metal2
 ROUTE_MAX_LAYER := Metal5
+# Wire capacitance scale of the top's estimates before routing: run r8's long
+# routes extracted at 1.28 to 1.31 times their global-route estimates.
+ROUTE_WIRE_CAP_SCALE := 1.3
 
 # PLACEMENT
 PLACE_DENSITY := 0.62
@@ -40,15 +43,19 @@ CTS_HOLD_MARGIN := 0.03
 # No wider spacing on the tree's nets: with it, the global route gave up one
 # clock net's rule each round and did not end in 50 rounds (run r6).
 CTS_APPLY_NDR := none
+# Inputs whose registers are clocked no earlier than the mean arrival, in
+# steps of one light sg13g2_buf_16 at the slow corner (ns).
+CTS_PORT_INPUTS := crn_valid crn_data* pix_*
+CTS_PORT_DELAY_STEP := 0.1
 
 # GLOBAL ROUTE
 # Capacity held back on each layer. The top's cells are sparse outside the
 # channels, and the column's vertical tracks are short, so less is held back
 # than in the partition.
 GRT_LAYER_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4 0.05 Metal5 0.05
-# Setup on global routes reads close to the extracted figure once the slew
-# limit below is kept. Hold read 0.05 ns better there than extracted at the
-# fast corner (run r6), which the hold margin covers.
+# Setup on global routes read 0.38 ns better than extracted in run r8, before
+# the wire capacitance scale above. Hold read 0.05 ns better there than
+# extracted at the fast corner (run r6), which the hold margin covers.
 GRT_SETUP_MARGIN := 0.05
 GRT_HOLD_MARGIN := 0.08
 GRT_MAX_SLEW := 1.0
@@ -61,9 +68,12 @@ GRT_MACRO_OUTPUT_CAP := 0.045
 DRT_ANTENNA_ROUNDS := 3
 
 # ECO
-# Margins in ns for the repair on the extracted routed database.
-ECO_SETUP_MARGIN := 0.05
-ECO_HOLD_MARGIN := 0.02
+# Margins in ns for the repair on the extracted routed database, and in
+# percent of the slew limits. Every net is routed again after the repair, and
+# the new routes moved setup by up to 0.3 ns and hold by 0.07 ns (runs r7, r8).
+ECO_SETUP_MARGIN := 0.15
+ECO_HOLD_MARGIN := 0.05
+ECO_SLEW_MARGIN := 20
 # Extracted output slew in ns above which a gate gets a buffer.
 ECO_MAX_SLEW := 1.0
 

@@ -12,6 +12,24 @@ foreach inst [find_macros $::env(FLOORPLAN_BANKS) 8] {
 }
 set bank_edges [lsort -integer $bank_edges]
 set bank_box [[lindex [find_macros $::env(FLOORPLAN_BANKS) 8] 0] getBBox]
+# WIRE CAPACITANCE
+# On the top's long routes extraction finds more capacitance than the
+# estimates from the platform's layer values: on run r8's routed database,
+# nets that their global routes put above 50 fF extracted at 1.28 to 1.31
+# times that (0.69 to 0.71 times the resistance), and the worst setup slack
+# fell from -0.391 ns estimated to -0.774 ns extracted. In the steps that
+# source this file (placement, clock tree, global route) the estimates scale
+# wire capacitance by ROUTE_WIRE_CAP_SCALE on top of each corner's scale, so
+# that repair before routing sees the loads that sign-off sees. No extraction
+# is written in these steps.
+if {![info exists ::wire_cap_scaled]} {
+  dict for {corner scale} $::capacitance_scale {
+    dict set ::capacitance_scale $corner [expr {$scale * $::env(ROUTE_WIRE_CAP_SCALE)}]
+  }
+  set ::wire_cap_scaled 1
+  read_wire_rc
+}
+
 # East of the banks' edge every layer is free, so a pin there counts as in
 # the column. Cells moved or added for the column go 10 um inside its west
 # edge (the banks' halo), since legalization moves them by a few sites and a
@@ -268,6 +286,197 @@ proc clock_banks_before_capture {} {
   return $joined
 }
 
+# CLOCK NET FANOUT
+# The kit's fanout limit of 8 binds clock nets too. On the two load crossbar
+# gates' nets the tree builder hung its 16 leaf buffers on the root, with no
+# branch buffer, the gated region being narrower than CTS_BUF_DISTANCE (runs
+# r7 and r8). A clock net with more than 8 sinks has them halved along its
+# wider side until each part has 8 or fewer, and each part gets a buffer at
+# its centre. Antenna diodes do not count.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc sink_location {iterm} {
+  return [[$iterm getInst] getLocation]
+}
+
+proc halve_sinks {sinks} {
+  if {[llength $sinks] <= 8} {
+    return [list $sinks]
+  }
+  set xs [lmap iterm $sinks {lindex [sink_location $iterm] 0}]
+  set ys [lmap iterm $sinks {lindex [sink_location $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [sink_location $a] $axis] - [lindex [sink_location $b] $axis]}
+  }} $axis] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve_sinks [lrange $sorted 0 $half-1]] [halve_sinks [lrange $sorted $half end]]]
+}
+
+# A buffer named clock_split_N before the sinks given, at their centre.
+proc buffer_clock_sinks {net sinks} {
+  global block
+  set xs [lmap iterm $sinks {lindex [sink_location $iterm] 0}]
+  set ys [lmap iterm $sinks {lindex [sink_location $iterm] 1}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set pins [lmap iterm $sinks {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  while {[$block findInst clock_split_$::clock_splits] ne "NULL"} {
+    incr ::clock_splits
+  }
+  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_16 \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_split_$::clock_splits -net_name clock_split_net_$::clock_splits
+  incr ::clock_splits
+}
+set ::clock_splits 0
+
+proc split_wide_clock_nets {} {
+  global block
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    set wide {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "CLOCK" && [llength [clock_sinks $net]] > 8} {
+        lappend wide $net
+      }
+    }
+    if {$wide eq {}} {
+      return $added
+    }
+    foreach net $wide {
+      foreach part [halve_sinks [clock_sinks $net]] {
+        buffer_clock_sinks $net $part
+        incr added
+      }
+    }
+  }
+  utl::error FLW 29 "clock nets with more than 8 sinks remain after 4 rounds"
+}
+
+# REGISTERS ON BRANCH NETS
+# The tree builder leaves a few registers on a branch net beside the leaf
+# buffers that clock their neighbours, so that they are clocked a stage early
+# through up to 700 um of wire (run r8: u_dispatch/stage_data[267]_reg, 179 ps
+# of clock slew at typ against 150). Each such net gives its registers a
+# buffer of their own, as the leaf buffers give their neighbours. A branch
+# net is driven by one of the tree's numbered buffers (clkbuf_LEVEL_...) and
+# drives others of the tree's buffers; a net whose only other sink is a
+# channel feed is a tree's last level, and is left as it is.
+proc buffer_branch_registers {} {
+  global block
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set buffers 0
+    set registers {}
+    foreach iterm [clock_sinks $net] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+        incr buffers
+      } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK" && ![string match *lgcp* [$master getName]]} {
+        lappend registers $iterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if {$buffers > 0 && $registers ne {} && [regexp {^clkbuf_[0-9]+_} $driver]} {
+      buffer_clock_sinks $net $registers
+      incr added
+    }
+  }
+  return $added
+}
+
+# PORT REGISTERS
+# The port budgets count from the registers' mean clock arrival, and the
+# registers that take the corner and pixel inputs stand near the west edge,
+# where the tree reaches them early: after run r9's tree, 138 of the 148 were
+# 0.15 to 0.4 ns ahead of the mean at the slow corner, and run r8's one setup
+# miss at sign-off was such a register (u_dispatch/answer_full_reg, 0.37 ns
+# early). Once the tree is built, the clock net of each register that an
+# input of CTS_PORT_INPUTS reaches gets buffers before its sinks, one for each
+# CTS_PORT_DELAY_STEP ns by which its port registers lead the mean, less a
+# half step. The step is one sg13g2_buf_16 with a light load at the slow
+# corner (0.10 ns in run r8's sign-off paths). It runs once: a database with
+# port delay buffers has had it.
+proc delay_early_port_registers {} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[string match port_delay_* [$inst getName]]} {
+      return 0
+    }
+  }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set arrivals [dict create]
+  dict for {pin corners} $pins {
+    dict set arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] [dict get $corners slow]
+  }
+  set mean [dict get $means slow]
+  set step [expr {$::env(CTS_PORT_DELAY_STEP) * 1e-9}]
+  # The registers that the inputs reach, and the lead of each over the mean.
+  set leads [dict create]
+  foreach path [find_timing_paths -from [get_ports $::env(CTS_PORT_INPUTS)] -path_delay max \
+                  -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set inst [sta::sta_to_db_inst [[$path pin] instance]]
+    if {![dict exists $arrivals [$inst getName]]} {
+      continue
+    }
+    dict set leads [$inst getName] [expr {$mean - [dict get $arrivals [$inst getName]]}]
+  }
+  # The clock nets of those registers, with the mean lead of their port registers.
+  set nets [dict create]
+  dict for {name lead} $leads {
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    dict lappend nets [$net getName] $lead
+  }
+  set added 0
+  dict for {net_name net_leads} $nets {
+    set lead [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$net_leads]] / [llength $net_leads]}]
+    set count [expr {int(floor($lead / $step - 0.5))}]
+    set net [$block findNet $net_name]
+    for {set index 0} {$index < $count} {incr index} {
+      set sinks [clock_sinks $net]
+      set xs [lmap iterm $sinks {lindex [sink_location $iterm] 0}]
+      set ys [lmap iterm $sinks {lindex [sink_location $iterm] 1}]
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      set pins [lmap iterm $sinks {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      while {[$block findInst port_delay_$::port_delays] ne "NULL"} {
+        incr ::port_delays
+      }
+      set name port_delay_$::port_delays
+      insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_16 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $name -net_name port_delay_net_$::port_delays
+      incr ::port_delays
+      incr added
+      # The buffer's output net carries the sinks now.
+      set net [[lindex $sinks 0] getNet]
+    }
+  }
+  utl::info FLW 33 "[dict size $leads] port registers on [dict size $nets] clock nets, $added delay buffers"
+  return $added
+}
+set ::port_delays 0
+
 # Legalization after the tree and each repair: the bank clocks joined first,
 # then every net mended, clock nets too.
 proc legalize {} {
@@ -276,6 +485,12 @@ proc legalize {} {
     set joined [clock_banks_before_capture]
     if {$joined} {
       utl::info FLW 28 "$joined bank clocks joined to their capture gates' feeds"
+    }
+    set registers [buffer_branch_registers]
+    set splits [split_wide_clock_nets]
+    delay_early_port_registers
+    if {$registers || $splits} {
+      utl::info FLW 32 "$registers branch nets' registers buffered, $splits buffers splitting clock nets over 8 sinks"
     }
   }
   mend_channel_nets 1
