@@ -477,6 +477,41 @@ proc delay_early_port_registers {} {
 }
 set ::port_delays 0
 
+# WEST PORT BUFFERS
+# The corner and pixel ports stand on the west edge in the middle gap, about
+# 850 um west of the logic in the column. The port buffers went to the logic,
+# so that the SoC's repeater drove the whole wire (run r8: 0.33 ns at slow
+# into crn_valid's 255 fF, then 0.27 ns for its buffer). Each buffer between
+# a signal port west of the column and its logic is set at its pin, in the
+# middle gap, and drives the wire itself. Returns the number moved.
+proc west_port_buffers_to_pins {} {
+  global block column_west
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[$box xMax] >= $column_west} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![is_buffer $inst]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x - [$core xMin] < [ord::microns_to_dbu 50] && abs($y - $pin_y) < [ord::microns_to_dbu 20]} {
+      continue
+    }
+    $inst setLocation [$core xMin] $pin_y
+    incr moved
+  }
+  return $moved
+}
+
 # Legalization after the tree and each repair: the bank clocks joined first,
 # then every net mended, clock nets too.
 proc legalize {} {
@@ -489,6 +524,10 @@ proc legalize {} {
     set registers [buffer_branch_registers]
     set splits [split_wide_clock_nets]
     delay_early_port_registers
+    set port_buffers [west_port_buffers_to_pins]
+    if {$port_buffers} {
+      utl::info FLW 34 "$port_buffers west port buffers set at their pins"
+    }
     if {$registers || $splits} {
       utl::info FLW 32 "$registers branch nets' registers buffered, $splits buffers splitting clock nets over 8 sinks"
     }
