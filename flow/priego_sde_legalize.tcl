@@ -411,19 +411,30 @@ proc buffer_branch_registers {} {
 # miss at sign-off was such a register (u_dispatch/answer_full_reg, 0.37 ns
 # early). Once the tree is built, the clock net of each register that an
 # input of CTS_PORT_INPUTS reaches gets buffers before its sinks, one for each
-# CTS_PORT_DELAY_STEP ns by which its port registers lead the mean, less a
-# half step. The step is one sg13g2_buf_16 with a light load at the slow
-# corner (0.10 ns in run r8's sign-off paths). It runs once: a database with
-# port delay buffers has had it.
+# CTS_PORT_DELAY_STEP ns, rounded, by which its port registers lead the mean. The step is one sg13g2_buf_16 with a light load at the slow
+# corner (0.10 ns in run r8's sign-off paths). It runs once on placement
+# estimates after the tree, and once more on the first global routes: the
+# tree's estimates from placement put u_dispatch/answer_full_reg 0.07 ns
+# ahead of the mean, its global routes 0.23 ns (run r11). The mean is the one
+# that sign-off measures with the slow corner alone; the flow's two-corner
+# sessions take a reference register up to 0.33 ns later than it at slow,
+# which makes the flow's own input slacks pessimistic by as much.
 proc delay_early_port_registers {} {
   global block
-  foreach inst [$block getInsts] {
-    if {[string match port_delay_* [$inst getName]]} {
+  if {[grt::have_routes]} {
+    if {[info exists ::port_delays_routed]} {
       return 0
     }
+    set ::port_delays_routed 1
+  } else {
+    foreach inst [$block getInsts] {
+      if {[string match port_delay_* [$inst getName]]} {
+        return 0
+      }
+    }
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
   }
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
   lassign [::clock_arrival::measure clk] name pins means
   set arrivals [dict create]
   dict for {pin corners} $pins {
@@ -450,7 +461,7 @@ proc delay_early_port_registers {} {
   set added 0
   dict for {net_name net_leads} $nets {
     set lead [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$net_leads]] / [llength $net_leads]}]
-    set count [expr {int(floor($lead / $step - 0.5))}]
+    set count [expr {int(round($lead / $step))}]
     set net [$block findNet $net_name]
     for {set index 0} {$index < $count} {incr index} {
       set sinks [clock_sinks $net]
