@@ -2,9 +2,9 @@
 
 Priego-SDE is the stereo corner-disparity engine of an ADAS front-camera SoC, implemented in IHP SG13G2 for a 120 MHz core clock. It keeps the last 16 rows of a rectified stereo pair in a band buffer of eight 512x64 SRAMs, hands each corner from the corner detector to one of four copies of the correlator partition `sde_correlator`, and returns for every corner a 64-bit result with the disparity to 1/16 pixel, a normalized correlation score and a uniqueness flag, a fixed number of cycles after the corner was taken. Thresholds and frame size sit behind AHB-Lite on the fabric clock.
 
-![Routed top, run r8](runs/priego_sde_final_small.png)
+![Routed top, run r12](runs/priego_sde_final_small.png)
 
-The top after detailed routing and fill (run r8): the band buffer's eight banks in four facing pairs down the west edge with their capture flops and pair multiplexers in the channels between them, the top column east of them, and the four correlator partitions around the spine. The routed partition is in `runs/sde_correlator_final.png`.
+The top after detailed routing and fill (run r12): the band buffer's eight banks in four facing pairs down the west edge with their capture flops and pair multiplexers in the channels between them, the top column east of them, and the four correlator partitions around the spine. The routed partition is in `runs/sde_correlator_final.png`.
 
 ## Targets and results
 
@@ -25,27 +25,30 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 | plain channel | at most 30 um | 29.76 um | check_floorplan, r7 |
 | partition cells (planned 18,000) | 1.5 x 36,000 | 31,297 synthesized | signoff size, r7 |
 | top cells (planned 13,000) | 1.5 x 26,000 | 10,190 synthesized | signoff size, r7 |
-| top global route | no overflow | none | r7 and r8 |
-| top detailed route | no violation | none, no antenna violation | r7 and r8 |
-| top setup, slow, at sign-off | at least 0 | -0.234 ns, one endpoint (r7: +0.330 ns) | signoff, r8, c3b5a8f |
-| top hold at sign-off | at least 0 | -0.069 ns (fast), -0.027 ns (typ), 2 to 4 endpoints (r7: -0.122 ns) | signoff, r8, c3b5a8f |
-| top electrical (slew, load, fanout) | signoff | 8 pins over slew (two SRAM data inputs at 1.11 ns against 0.6), 2 clock buffers at fanout 16 (r7: 36 slew, 11 load) | signoff, r8, c3b5a8f |
-| top DRC and LVS | signoff | LVS and DRC pass (r7: 4 markers, 6 touches and a short at the partitions' edges) | signoff, r8, c3b5a8f |
-| top scan shift on the final netlist | every chain | 20 of 20 chains pass | `scripts/scan_shift.py`, r7 and r8 |
-| bank clock no later than its capture registers | every bank | 8 of 8 lead by 0.80 to 0.83 ns at slow (r7: all late) | `scripts/flat_timing.sh`, r8, c3b5a8f |
-| partition ports against their budgets, flat timing | every bit | 7 bits below budget, worst -0.070 ns at u_corr2's `job_valid` (slow); flat setup -0.042 ns at slow, hold -0.069 ns at fast (r7: 53 bits, worst -0.045 ns) | `scripts/flat_timing.sh`, r8, c3b5a8f |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL as run: 24 checks pass; misses in slack, electrical, clocks and mutants; drc, lvs and record failed only on pending rows left from r6, since removed | signoff, r8, c3b5a8f |
+| top global route | no overflow | none | r7, r8 and r12 |
+| top detailed route | no violation | none, no antenna violation | r7, r8 and r12 |
+| top setup, slow, at sign-off | at least 0 | +0.326 ns (r8: -0.234 ns, one endpoint) | signoff, r12, 276c218 |
+| top hold at sign-off | at least 0 | -0.041 ns (fast), -0.019 ns (typ), 3 to 6 endpoints into load crossbar scan inputs (r8: -0.069 ns) | signoff, r12, 276c218 |
+| top electrical (slew, load, fanout) and clock slew | signoff | all within their limits (r8: 8 pins over slew, 2 clock buffers at fanout 16, one clock pin at 179 ps against 150) | signoff, r12, 276c218 |
+| top DRC and LVS | signoff | both pass (DRC 2,357 s, LVS 1,274 s; r8: both pass) | signoff, r12, 276c218 |
+| top scan shift on the final netlist | every chain | 20 of 20 chains pass | `scripts/scan_shift.py`, r12 (and r7, r8) |
+| bank clock no later than its capture registers | every bank | 8 of 8 lead by 0.82 to 0.85 ns at slow | `scripts/flat_timing.sh`, r12, 276c218 |
+| partition ports against their budgets, flat timing | every bit | 7 bits below budget, worst -0.064 ns at u_corr3's `ld_rsp_valid` (fast); flat setup +0.358 ns at slow, hold -0.041 ns at fast (r8: 7 bits, worst -0.070 ns; setup -0.042 ns) | `scripts/flat_timing.sh`, r12, 276c218 |
+| top IR drop, static | 1.5 % | 1.56 % in the middle gap (r8: 0.68 %) | signoff, r12, 276c218 |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL as run: 25 passed; failed: ir, slack, clocks, electrical; open: mutants. Clocks and electrical failed only on pending rows that no longer held (removed since); run again with `--only electrical,slack,clocks` against the present pending rows, electrical and clocks pass and slack stays open on hold | signoff, r12, 276c218 |
+| `make signoff` from a clean checkout | both levels rebuilt and judged | partition SIGNOFF PASS and top SIGNOFF OPEN, reproducing r7 and r8 figure for figure; own checks pass; 11,054 s | release run, 6145aee |
 
 ## Closed and open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and its review (`doc/design_review.rst`), the reference model, the RTL at both levels (frozen at be3b836), the top-level testbench with coverage in CI, constraints for both modes at both levels, the four-state reset simulation and the scan shift simulation, and the partition from RTL to GDS with its views (LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC) and a whole sign-off run that ends SIGNOFF PASS (run r7). The top routes globally with no overflow and in detail with no violation, its GDS streams and passes DRC and LVS, its 20 scan chains shift on the final netlist, every bank's clock leads its capture registers, and flat timing runs across both levels on extracted parasitics (runs r7 and r8, `runs/r7_top_routing.rst`).
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and its review (`doc/design_review.rst`), the reference model, the RTL at both levels (frozen at be3b836), the top-level testbench with coverage in CI, constraints for both modes at both levels, the four-state reset simulation and the scan shift simulation, and the partition from RTL to GDS with its views (LEF, Liberty at slow, typical and fast, each in a session of its own, netlist, SPEF, SDC) and a whole sign-off run that ends SIGNOFF PASS (run r7, reproduced by the release run). The top routes globally with no overflow and in detail with no violation, its GDS streams, its clock trees keep the fanout limit of 8, and in run r12 it meets setup, slew, load, fanout and clock slew at sign-off (`runs/r9_top_closure.rst`). `make signoff` ran once from a clean checkout (6145aee) and rebuilt both levels to the recorded figures (`runs/make_signoff_6145aee.txt`).
 
 Open:
 
-- The top is not signed off. Run r8 misses setup at one endpoint (-0.234 ns, the corner-valid input into the dispatcher), hold at 2 to 4 scan paths inside the load crossbar (-0.069 ns), the SRAM input slew limit at one feed to two bank data pins, the fanout limit at two gated-clock root buffers (16 against 8) and the clock slew limit at one register (179 ps against 150). The top's extracted timing parts from its global-route estimate by 0.4 to 0.5 ns, and the ECO, which routes every net again, ends where the new routes fall (`runs/r7_top_routing.rst`).
-- Flat timing across both levels (r8): 7 partition port bits miss their budget, the worst u_corr2's `job_valid` by 0.070 ns at slow, and the flat setup is -0.042 ns at slow; these are our own script's figures, which sign-off does not check.
-- Mutants at the top: 24 of 30 against a bar of 26.
-- `make signoff` was not run from a clean checkout in this session; its stages were run one by one through make as recorded.
+- The top is not signed off. Run r12 misses hold at 3 to 6 endpoints, all into the scan inputs of load crossbar registers (-0.041 ns at fast, -0.019 ns at typ): the ECO repairs hold and then routes every net again, and the new routes take its margin. A hold ECO that routes only the nets it touches is not written.
+- IR drop at the top in r12: 1.56 % against 1.5 % at a diode in the middle gap (x = 22 um), where the west port buffers stand at their pins since r11; r8, with no cell in the gap, read 0.68 %. How the gap's one row is fed from the grid has not been read.
+- Mutants at the top: 24 of 30 against a bar of 26 (85 %); the six survivors have no pin-visible effect under the specification (`signoff/pending`).
+- The kit notes' stricter antenna deck, run on r8's top GDS, finds three partition input gates above the ratio of 220 that the notes allow (457, 362, 233); their cause is not read. It was not run on r12's GDS. Sign-off does not check it.
+- `make signoff` exits 0 when sign-off ends SIGNOFF OPEN; its verdict lines are its result.
 - `signoff/pending` lists every sign-off item that fails, with its figure and cause.
 
 ## Use
