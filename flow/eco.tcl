@@ -50,6 +50,16 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# HOLD ON EXTRACTED PARASITICS
+# Hold is repaired first on the extracted nets, clock nets among them, as
+# sign-off will see them. In run r12 hold was repaired only on placement
+# estimates, whose clock arrivals differ from the extracted ones, and sign-off
+# found -0.041 ns at fast where the repair had kept 0.05 ns. The new buffers'
+# nets carry no wire here, which understates their delay: a hold repair errs
+# toward more delay, not less. The pass on estimates below still follows the
+# setup repair, which can take hold from paths that this pass left.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
 # LONG WIRES
 # A gate whose extracted slew exceeds ECO_MAX_SLEW at the slow corner gets a
 # buffer beside it to drive the wire. The resizer's own rebuffering cannot

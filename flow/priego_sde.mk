@@ -22,6 +22,8 @@ PDN_PIN_LAYERS := TopMetal2
 PDN_STRAPS := TopMetal1 2.2 50.4 TopMetal2 4.0 100.8
 PDN_SRAM_STRIPES := Metal5 2.0 40.0
 PDN_BLOCK_CONNECT := TopMetal1 TopMetal2
+# Via stacks on the rail crossings that the grid leaves bare beside the banks.
+PDN_RAIL_VIAS := 1
 
 # ROUTING
 ROUTE_MIN_LAYER := Metal2
@@ -71,8 +73,10 @@ DRT_ANTENNA_ROUNDS := 3
 # Margins in ns for the repair on the extracted routed database, and in
 # percent of the slew limits. Every net is routed again after the repair, and
 # the new routes moved setup by up to 0.3 ns and hold by 0.07 ns (runs r7, r8).
+# Run r12 lost 0.091 ns of hold between the repair on estimates and sign-off;
+# hold is now repaired on extracted values first, with 0.1 ns kept.
 ECO_SETUP_MARGIN := 0.15
-ECO_HOLD_MARGIN := 0.05
+ECO_HOLD_MARGIN := 0.1
 ECO_SLEW_MARGIN := 20
 # Extracted output slew in ns above which a gate gets a buffer.
 ECO_MAX_SLEW := 1.0
