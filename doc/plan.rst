@@ -192,7 +192,7 @@ Top
 - The plain channel between west and east partitions is 29.76 um, the largest site multiple within 30 um. It has about 70 horizontal tracks on each of Metal3 and Metal5 and carries nothing but the partitions' own edges.
 - The partitions form a 2x2 array: ``u_corr0`` (north-west) and ``u_corr1`` (north-east) in R0, ``u_corr2`` and ``u_corr3`` in MX, so every pin edge faces the spine. The west instances sit about 150 um from the crossbar and the east ones about 1,350 um, which sets the wire stages for all.
 - The die is 3,392.16 x 2,245.32 um, 7.62 mm2, with a ratio of 1.51: the bank column, its halo, the top column and the margins take 1,048.80 um of the width, the partitions and the channel the rest, and the two partition rows and the spine the height.
-- Power is on TopMetal1 (2.2 um on 50.4 um) and TopMetal2 (4.0 um on 100.8 um). TopMetal2 joins the partitions' TopMetal1 pins through a macro grid, and Metal5 stripes cross the banks' supply pins.
+- Power is on TopMetal1 (2.2 um on 50.4 um) and TopMetal2 (4.0 um on 100.8 um). TopMetal2 joins the partitions' TopMetal1 pins through a macro grid, and Metal5 stripes cross the banks' supply pins. Beside the banks the grid generator leaves some crossings of a row's rail and a TopMetal1 strap without their via stack, among them the middle gap's VDD rail from the west edge to the column; the flow copies a stack onto each such crossing on a row's edge (``PDN_RAIL_VIAS``, after run r12's IR drop in the gap).
 - The banks block Metal2 and Metal4 over their whole area, so no vertical wire can cross a bank, and the global router only searches near a net's own pins. West of the top column, a net may therefore reach only one place (a pair's channel or the middle gap) besides the column. The band buffer's cells that serve one bank pin are set beside it at placement: the tie cells of its test and mask inputs and the capture flop of each data output in the rows nearest the bank, the pair multiplexer of each bit midway between the two banks' capture flops, which face each other at the same x. The channels are fenced for placement, so that other units' cells stay in the column, and the middle gap, one row between the halos, holds only the buffers of the west ports, each at its pin, so that it drives the wire to the column itself (run record r9). At placement and at every legalization after it, a net that reaches two places gets a buffer for each place at the column's edge, or its driving buffer moves there. The top's scan chains sweep each channel from the column and back. The first global route of the top found its overflow over the banks (run record r6); with these rules it has none (run record r7).
 
 RTL freeze

@@ -50,6 +50,22 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# PORT NETS
+# The nets between the ports and their buffers are left alone. In run r13 the
+# pass on estimates put delay cells between three corner-data ports and their
+# buffers in the middle gap, whose one row is full; legalization set them in
+# the column, 800 um away, and sign-off read 3.4 ns of slew and -2.32 ns of
+# setup on those ports. Hold delay then goes after the port buffer.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    lappend port_nets [get_nets -quiet [$net getName]]
+  }
+}
+set_dont_touch [concat {*}$port_nets]
+utl::info FLW 45 "[llength $port_nets] port nets left alone by repair"
+
 # HOLD ON EXTRACTED PARASITICS
 # Hold is repaired first on the extracted nets, clock nets among them, as
 # sign-off will see them. In run r12 hold was repaired only on placement

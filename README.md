@@ -27,14 +27,14 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 | top cells (planned 13,000) | 1.5 x 26,000 | 10,190 synthesized | signoff size, r7 |
 | top global route | no overflow | none | r7, r8 and r12 |
 | top detailed route | no violation | none, no antenna violation | r7, r8 and r12 |
-| top setup, slow, at sign-off | at least 0 | +0.326 ns (r8: -0.234 ns, one endpoint) | signoff, r12, 276c218 |
-| top hold at sign-off | at least 0 | -0.041 ns (fast), -0.019 ns (typ), 3 to 6 endpoints into load crossbar scan inputs (r8: -0.069 ns) | signoff, r12, 276c218 |
+| top setup, slow, at sign-off | at least 0 | r12: +0.326 ns; r13: -2.32 ns at 3 corner-data ports, from hold delay cells that the ECO set between ports and their buffers (r8: -0.234 ns) | signoff, r12 (276c218) and r13 (a2d7171) |
+| top hold at sign-off | at least 0 | r12: -0.041 ns (fast), -0.019 ns (typ), 3 to 6 endpoints into load crossbar scan inputs; r13: -0.053 ns (fast), one endpoint | signoff, r12 (276c218) and r13 (a2d7171) |
 | top electrical (slew, load, fanout) and clock slew | signoff | all within their limits (r8: 8 pins over slew, 2 clock buffers at fanout 16, one clock pin at 179 ps against 150) | signoff, r12, 276c218 |
 | top DRC and LVS | signoff | both pass (DRC 2,357 s, LVS 1,274 s; r8: both pass) | signoff, r12, 276c218 |
 | top scan shift on the final netlist | every chain | 20 of 20 chains pass | `scripts/scan_shift.py`, r12 (and r7, r8) |
 | bank clock no later than its capture registers | every bank | 8 of 8 lead by 0.82 to 0.85 ns at slow | `scripts/flat_timing.sh`, r12, 276c218 |
 | partition ports against their budgets, flat timing | every bit | 7 bits below budget, worst -0.064 ns at u_corr3's `ld_rsp_valid` (fast); flat setup +0.358 ns at slow, hold -0.041 ns at fast (r8: 7 bits, worst -0.070 ns; setup -0.042 ns) | `scripts/flat_timing.sh`, r12, 276c218 |
-| top IR drop, static | 1.5 % | 1.56 % in the middle gap (r8: 0.68 %) | signoff, r12, 276c218 |
+| top IR drop, static | 1.5 % | estimate: VDD 0.17 % (2.1 mV) in r13, whose run stopped before VSS, after the via stacks added on bare rail crossings; r12: 1.56 % in the middle gap (r8: 0.68 %) | signoff, r13 (a2d7171), VDD only; r12, 276c218 |
 | top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL as run: 25 passed; failed: ir, slack, clocks, electrical; open: mutants. Clocks and electrical failed only on pending rows that no longer held (removed since); run again with `--only electrical,slack,clocks` against the present pending rows, electrical and clocks pass and slack stays open on hold | signoff, r12, 276c218 |
 | `make signoff` from a clean checkout | both levels rebuilt and judged | partition SIGNOFF PASS and top SIGNOFF OPEN, reproducing r7 and r8 figure for figure; own checks pass; 11,054 s | release run, 6145aee |
 
@@ -44,8 +44,8 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and its review (
 
 Open:
 
-- The top is not signed off. Run r12 misses hold at 3 to 6 endpoints, all into the scan inputs of load crossbar registers (-0.041 ns at fast, -0.019 ns at typ): the ECO repairs hold and then routes every net again, and the new routes take its margin. A hold ECO that routes only the nets it touches is not written.
-- IR drop at the top in r12: 1.56 % against 1.5 % at a diode in the middle gap (x = 22 um), where the west port buffers stand at their pins since r11; r8, with no cell in the gap, read 0.68 %. How the gap's one row is fed from the grid has not been read.
+- The top is not signed off. Its best run is r12 (276c218): setup, slew, load, fanout, clock slew, DRC and LVS pass; hold misses at 3 to 6 endpoints into load crossbar scan inputs (-0.041 ns at fast). Run r13 (a2d7171, `runs/r13_top.rst`) repaired hold on extracted values first and was left with one hold endpoint (-0.053 ns at fast), but the ECO's later pass on estimates put delay cells between three corner-data ports and their buffers in the full middle gap; legalized 800 um away, they cost 2.32 ns of setup and broke slew and load at those pins. The flow since leaves port nets out of repair (`flow/eco.tcl`); that change has not been run. A hold ECO that routes only the nets it touches is not written.
+- IR drop at the top: r12 read 1.56 % against 1.5 % in the middle gap, whose VDD rail the grid generator had left without via stacks from the west edge to the column. From a2d7171 the flow adds a stack on every such crossing; r13's sign-off run solved VDD only before it was stopped (0.17 %, an estimate), so the check stays open until a whole run.
 - Mutants at the top: 24 of 30 against a bar of 26 (85 %); the six survivors have no pin-visible effect under the specification (`signoff/pending`).
 - The kit notes' stricter antenna deck, run on r8's top GDS, finds three partition input gates above the ratio of 220 that the notes allow (457, 362, 233); their cause is not read. It was not run on r12's GDS. Sign-off does not check it.
 - `make signoff` exits 0 when sign-off ends SIGNOFF OPEN; its verdict lines are its result.
