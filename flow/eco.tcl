@@ -60,10 +60,10 @@ set port_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-    lappend port_nets [get_nets -quiet [$net getName]]
+    lappend port_nets {*}[get_nets -quiet [$net getName]]
   }
 }
-set_dont_touch [concat {*}$port_nets]
+set_dont_touch $port_nets
 utl::info FLW 45 "[llength $port_nets] port nets left alone by repair"
 
 # HOLD ON EXTRACTED PARASITICS

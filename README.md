@@ -29,7 +29,7 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 | top detailed route | no violation | none, no antenna violation | r7, r8 and r12 |
 | top setup, slow, at sign-off | at least 0 | r12: +0.326 ns; r13: -2.32 ns at 3 corner-data ports, from hold delay cells that the ECO set between ports and their buffers (r8: -0.234 ns) | signoff, r12 (276c218) and r13 (a2d7171) |
 | top hold at sign-off | at least 0 | r12: -0.041 ns (fast), -0.019 ns (typ), 3 to 6 endpoints into load crossbar scan inputs; r13: -0.053 ns (fast), one endpoint | signoff, r12 (276c218) and r13 (a2d7171) |
-| top electrical (slew, load, fanout) and clock slew | signoff | all within their limits (r8: 8 pins over slew, 2 clock buffers at fanout 16, one clock pin at 179 ps against 150) | signoff, r12, 276c218 |
+| top electrical (slew, load, fanout) and clock slew | signoff | r12: all within their limits; r13: 4 pins over slew (worst 3.39 ns) and 3 over load (worst 519 fF) at the port delay cells, clock slew within (r8: 8 pins over slew, 2 clock buffers at fanout 16, one clock pin at 179 ps against 150) | signoff, r12 (276c218) and r13 (a2d7171) |
 | top DRC and LVS | signoff | both pass (DRC 2,357 s, LVS 1,274 s; r8: both pass) | signoff, r12, 276c218 |
 | top scan shift on the final netlist | every chain | 20 of 20 chains pass | `scripts/scan_shift.py`, r12 (and r7, r8) |
 | bank clock no later than its capture registers | every bank | 8 of 8 lead by 0.82 to 0.85 ns at slow | `scripts/flat_timing.sh`, r12, 276c218 |
