@@ -45,3 +45,5 @@ The setup and electrical misses have one cause. The ECO's hold pass on estimates
 The one hold endpoint, u_res_merge/west_data[43]_reg/Q to u_load_xbar/rsp_data[81]_reg/SCD, had been repaired to at least +0.100 ns on the extracted values; the slew and setup repairs, the pass on estimates and the full reroute then took 0.153 ns there. How is not read.
 
 The whole sign-off run (``signoff run -j 10 --record``) was stopped once its timing and electrical results showed the fault above, to free the session for the change; it had passed 23 checks, failed slack and electrical, and its IR step had solved VDD only. Its figures are not recorded in ``runs/signoff.csv``, which keeps r12's. DRC and LVS did not run on r13. Own checks on r13's databases, all passed: check_flow and check_floorplan at both levels, scan shift through 20 chains at the top. Flat timing: setup -2.128 ns at slow (the same port paths), hold -0.053 ns at fast, 8 port bits below budget (worst -0.061 ns at u_corr3's ``ld_rsp_valid``, fast), banks lead their capture registers at both corners.
+
+The routed top of r13 is ``priego_sde_final_r13.png`` (written by the flow's final stage); the README keeps r12's picture, its best run.
