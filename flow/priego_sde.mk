@@ -15,6 +15,10 @@ FLOORPLAN_SPINE := 181.44
 FLOORPLAN_BANKS := *bank*
 FLOORPLAN_BANK_CHANNEL := 60
 FLOORPLAN_BANK_GAP := 40
+# The middle gap holds the west pins and their buffers; the placer may fill
+# it to this density (percent).
+FLOORPLAN_PIN_GAP := 100
+FLOORPLAN_PIN_GAP_DENSITY := 40
 FLOORPLAN_COLUMN := 200
 
 # POWER GRID

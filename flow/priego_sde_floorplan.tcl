@@ -65,12 +65,16 @@ set bank_height [height_of [dict get $banks 0]]
 set bank_width [width_of [dict get $banks 0]]
 set bank_channel $::env(FLOORPLAN_BANK_CHANNEL)
 set bank_gap $::env(FLOORPLAN_BANK_GAP)
+set pin_gap $::env(FLOORPLAN_PIN_GAP)
 set pair_height [expr {2 * $bank_height + $bank_channel}]
-set column_height [expr {4 * $pair_height + 3 * $bank_gap}]
+set column_height [expr {4 * $pair_height + 2 * $bank_gap + $pin_gap}]
 set spine_middle [expr {$south_y + $partition_height + $spine / 2.0}]
 set top_y [expr {$spine_middle + $column_height / 2.0}]
+set pair_top $top_y
 for {set pair 0} {$pair < 4} {incr pair} {
-  set pair_top [expr {$top_y - $pair * ($pair_height + $bank_gap)}]
+  if {$pair > 0} {
+    set pair_top [expr {$pair_top - $pair_height - ($pair == 2 ? $pin_gap : $bank_gap)}]
+  }
   set upper_y [snap [expr {$pair_top - $bank_height}] $core_bottom $row_height]
   set lower_y [snap [expr {$upper_y - $bank_channel - $bank_height}] $core_bottom $row_height]
   place_fixed [dict get $banks [expr {2 * $pair}]] $core_left $upper_y R0
@@ -84,6 +88,15 @@ for {set pair 0} {$pair < 4} {incr pair} {
 dict for {index inst} $banks {
   set_halo $inst $halo
 }
+
+# PIN GAP
+# The west pins' buffers, the tree's delay steps on the inputs and every later
+# repair on those nets stand in the gap between the middle pairs. In run r13
+# its one free row was full, and legalization set three hold cells 800 um
+# away in the column. The gap is taller than the others, and the placer may
+# fill only part of it, so that repair finds room beside the pins.
+create_blockage -region [list $core_left [expr {$pin_gap_bottom + $halo}] [expr {$core_left + $bank_width}] \
+  [expr {$pin_gap_top - $halo}]] -max_density $::env(FLOORPLAN_PIN_GAP_DENSITY)
 
 # TOP COLUMN
 # The logic column between the banks and the partitions must keep the width

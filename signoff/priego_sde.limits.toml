@@ -63,3 +63,7 @@ max = 1200
 figure = "latency_less_correlation"
 value = "bench_latency_cycles - 4160 / bench_lanes"
 max = 380
+
+[[goal]]
+figure = "die_area_um2"
+max = 7616486
