@@ -15,10 +15,12 @@ FLOORPLAN_SPINE := 181.44
 FLOORPLAN_BANKS := *bank*
 FLOORPLAN_BANK_CHANNEL := 60
 FLOORPLAN_BANK_GAP := 40
-# The middle gap holds the west pins and their buffers; the placer may fill
-# it to this density (percent).
+# The gap between the middle pairs holds the west pins, their buffers and
+# the tree's delay steps on those inputs. In run r13 its one free row was
+# full, and the ECO's hold cells were legalized 800 um away in the column.
 FLOORPLAN_PIN_GAP := 100
-FLOORPLAN_PIN_GAP_DENSITY := 40
+# Width kept free for them at the west edge; the rest of the gap is blocked.
+FLOORPLAN_PIN_ROOM := 120
 FLOORPLAN_COLUMN := 200
 
 # POWER GRID

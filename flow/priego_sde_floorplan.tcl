@@ -90,13 +90,12 @@ dict for {index inst} $banks {
 }
 
 # PIN GAP
-# The west pins' buffers, the tree's delay steps on the inputs and every later
-# repair on those nets stand in the gap between the middle pairs. In run r13
-# its one free row was full, and legalization set three hold cells 800 um
-# away in the column. The gap is taller than the others, and the placer may
-# fill only part of it, so that repair finds room beside the pins.
-create_blockage -region [list $core_left [expr {$pin_gap_bottom + $halo}] [expr {$core_left + $bank_width}] \
-  [expr {$pin_gap_top - $halo}]] -max_density $::env(FLOORPLAN_PIN_GAP_DENSITY)
+# The west pins' buffers and later repairs on their nets stand in the gap
+# between the middle pairs, near the pins. The rest of the gap is blocked:
+# once the gap was open, legalization after the tree filled it with the
+# column's logic, 400 um and more from its neighbours (-1.5 ns at slow).
+create_blockage -region [list [expr {$core_left + $::env(FLOORPLAN_PIN_ROOM)}] $pin_gap_bottom \
+  [expr {$core_left + $bank_width + $halo}] $pin_gap_top]
 
 # TOP COLUMN
 # The logic column between the banks and the partitions must keep the width
