@@ -125,11 +125,13 @@ route: grt
 	$(call run_stage,route,flow/common.tcl flow/route.tcl $(BUILD)/5_grt.odb $(SDC_FILES) $(KIT_FILES),ROUTE_ DRT_,\
 	  $(OPENROAD) flow/route.tcl)
 
-# Sizing and buffering on the extracted routed database, and every net routed
-# again, when the extracted database misses timing.
+# Sizing and buffering on the extracted routed database where it misses
+# timing, and the touched nets routed again; then a second round that repairs
+# hold alone on the new routes, extracted again.
 eco: route
-	$(call run_stage,eco,flow/common.tcl flow/eco.tcl $(BUILD)/5_route.odb $(SDC_FILES) $(KIT_FILES),ECO_ ROUTE_ DRT_ GRT_LAYER,\
-	  $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,flow/common.tcl flow/extract.tcl flow/eco.tcl $(BUILD)/5_route.odb $(SDC_FILES) $(KIT_FILES),ECO_ ROUTE_ DRT_ GRT_LAYER,\
+	  ( export ECO_FROM=5_route ECO_TO=5_eco_1 ECO_ROUND=1 && $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl && \
+	  export ECO_FROM=5_eco_1 ECO_TO=5_eco ECO_ROUND=2 && $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl ))
 
 final: eco
 	$(call run_stage,final,flow/common.tcl flow/final.tcl flow/stream_gds.py flow/layout_image.py \

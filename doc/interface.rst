@@ -216,7 +216,7 @@ The registers sit on ``hclk`` behind a zero-wait-state AHB-Lite slave. ``hreadyo
      - RO
      - [31:0]
      - 0x5344_1001
-     - 0x5344, ``LANES``, revision 1
+     - 0x5344, ``LANES``, revision 1 (0x5344_0801 at 8 lanes)
    * - 0x004
      - CTRL
      - RW
@@ -282,6 +282,8 @@ Resets
      - in test mode every fabric clear follows ``hresetn`` directly
 
 The power-on reset is a core reset. After a core reset the core takes no corner until it has received a configuration and seen a frame start. From that frame start to the next one, every corner taken is answered STALE, since a corner held by the source across the reset cannot be told apart from one of the new frame. Correlation resumes at the second frame start after the reset. The fabric side may take an AHB transfer in the first cycle after ``hresetn`` is released.
+
+The core leaves reset at the third rising edge of ``clk`` after ``rst_n`` rises, counting the first edge after the rise as edge 1. If ``hresetn`` was high throughout and ``rst_n`` was low for at least 8 ``hclk`` cycles, a configuration transfer is already waiting at the release and reaches the core at edge 6. A beat with ``pix_sof`` at edge 6 or later then starts a frame, and one at edge 5 or earlier is ignored. After a shorter core reset, or with a fabric reset in it, the edge at which the first configuration arrives depends on the phase of the handshake.
 
 Either side of each handshake may leave reset while the other side's request or acknowledge is high. A requester waits for the acknowledge line to be low before it starts, and a receiver that finds the request high after its reset takes the held data and acknowledges it. Neither reset alone can stop the handshakes.
 

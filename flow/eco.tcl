@@ -1,13 +1,16 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_checkpoint 5_route
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+set round $::env(ECO_ROUND)
+load_checkpoint $from
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
 # GLOBAL ROUTES
-# Routed again from scratch, so that the router's own view of every net
-# agrees with the database before repair edits it incrementally.
+# The incremental global route below starts from the router's own view of
+# every net.
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -15,26 +18,30 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 global_route
 
 # EXTRACTED PARASITICS
-# The routed nets as sign-off will see them, at each corner.
-read_extracted 5_route
-tee -file $reports/eco_before.txt -quiet {report_worst_slack -max -digits 3}
-tee -file $reports/eco_before.txt -append -quiet {report_worst_slack -min -digits 3}
+# Written by flow/extract.tcl from the same checkpoint.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build/${from}_$corner.spef
+}
+tee -file $reports/eco_${round}_before.txt -quiet {report_worst_slack -max -digits 3}
+tee -file $reports/eco_${round}_before.txt -append -quiet {report_worst_slack -min -digits 3}
 
 # A database that meets timing at every loaded corner and the libraries'
-# slew and load limits once extracted passes on as routed. It is copied, not
-# written again: extraction drops the router's patches. Hold is judged at the
-# slow corner too, where an SRAM's hold time missed at the top (run r7).
+# slew and load limits once extracted passes on as it is. Hold is judged at
+# the slow corner too, where an SRAM's hold time missed at the top (run r7).
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set hold_slack [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {
   sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]
 }]]
-tee -file $reports/eco_electrical.txt -quiet {report_check_types -max_slew -max_capacitance -violators}
-set handle [open $reports/eco_electrical.txt]
-set electrical [regexp -all {\(VIOLATED\)} [read $handle]]
+tee -file $reports/eco_${round}_electrical.txt -quiet {
+  report_check_types -max_slew -max_capacitance -violators
+}
+set handle [open $reports/eco_${round}_electrical.txt]
+set electrical [read $handle]
 close $handle
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
-  file copy -force $build/5_route.odb $build/5_eco.odb
-  set report [open $reports/eco_summary.txt w]
+set violations [regexp -all {\(VIOLATED\)} $electrical]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $violations == 0} {
+  file copy -force $build/$from.odb $build/$to.odb
+  set report [open $reports/eco_${round}_summary.txt w]
   puts $report [format "no repair: extracted setup %.3f ns at slow, hold %.3f ns, no slew or load violation" \
     $setup_slack $hold_slack]
   close $report
@@ -45,15 +52,21 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
 # Sizing and buffering on the extracted nets; every cell that repair leaves
 # alone keeps its place.
 set masters [dict create]
+set locations [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+  dict set pins [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
 global_route -start_incremental
 
 # PORT NETS
 # The nets between the ports and their buffers are left alone. In run r13 the
 # pass on estimates put delay cells between three corner-data ports and their
-# buffers in the middle gap, whose one row is full; legalization set them in
+# buffers in the middle gap, whose one row was full; legalization set them in
 # the column, 800 um away, and sign-off read 3.4 ns of slew and -2.32 ns of
 # setup on those ports. Hold delay then goes after the port buffer.
 set port_nets {}
@@ -68,70 +81,68 @@ utl::info FLW 45 "[llength $port_nets] port nets left alone by repair"
 
 # HOLD ON EXTRACTED PARASITICS
 # Hold is repaired first on the extracted nets, clock nets among them, as
-# sign-off will see them. In run r12 hold was repaired only on placement
-# estimates, whose clock arrivals differ from the extracted ones, and sign-off
-# found -0.041 ns at fast where the repair had kept 0.05 ns. The new buffers'
-# nets carry no wire here, which understates their delay: a hold repair errs
-# toward more delay, not less. The pass on estimates below still follows the
-# setup repair, which can take hold from paths that this pass left.
+# sign-off will see them. The new buffers' nets carry no wire here, which
+# understates their delay: a hold repair errs toward more delay, not less.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # LONG WIRES
-# A gate whose extracted slew exceeds ECO_MAX_SLEW at the slow corner gets a
-# buffer beside it to drive the wire. The resizer's own rebuffering cannot
-# build its trees from routes that the detailed router has already changed.
-set_max_transition $::env(ECO_MAX_SLEW) [current_design]
-set drivers [dict create]
-tee -file $reports/eco_slew.txt -quiet {report_check_types -max_slew -violators -scenes slow}
-set handle [open $reports/eco_slew.txt]
-set lines [split [read $handle] "\n"]
-close $handle
-foreach line $lines {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-    continue
-  }
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
-    continue
-  }
-  foreach candidate [$net getITerms] {
-    if {[$candidate isOutputSignal] && ![[[$candidate getInst] getMaster] isBlock]} {
-      dict set drivers [$net getName] [$candidate getInst]
+# In the first round, a gate whose extracted slew exceeds ECO_MAX_SLEW at the
+# slow corner gets a buffer beside it to drive the wire. The resizer's own
+# rebuffering cannot build its trees from routes that the detailed router has
+# already changed.
+set long 0
+if {$round == 1} {
+  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+  tee -file $reports/eco_${round}_slew.txt -quiet {report_check_types -max_slew -violators -scenes slow}
+  set handle [open $reports/eco_${round}_slew.txt]
+  set slews [read $handle]
+  close $handle
+  set drivers [dict create]
+  foreach line [split $slews "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal] && ![[[$candidate getInst] getMaster] isBlock]} {
+        dict set drivers [$net getName] [$candidate getInst]
+      }
     }
   }
-}
-set long 0
-dict for {net_name inst} $drivers {
-  lassign [$inst getLocation] x y
-  insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_drive_$long -net_name eco_drive_net_$long
-  incr long
-}
-utl::info FLW 30 "$long long wires buffered"
-
-# ESTIMATES FOR REPAIR
-# The nets that repair makes or changes have no extracted values, and without
-# estimates the resizer sees only their pins (run r8: a 640 um feed to two
-# bank inputs left on an sg13g2_buf_1, 1.112 ns of slew at sign-off). From here
-# every net is estimated from its placement, with the level's wire
-# capacitance scale where it has one. (Estimates from the global routes are
-# refused once the incremental global route has begun: EST-0005.)
-if {[info exists ::env(ROUTE_WIRE_CAP_SCALE)]} {
-  dict for {corner scale} $::capacitance_scale {
-    dict set ::capacitance_scale $corner [expr {$scale * $::env(ROUTE_WIRE_CAP_SCALE)}]
+  dict for {net_name inst} $drivers {
+    lassign [$inst getLocation] x y
+    insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_drive_$long -net_name eco_drive_net_$long
+    incr long
   }
-  read_wire_rc
+  utl::info FLW 46 "$long long wires buffered"
+
+  # ESTIMATES FOR REPAIR
+  # The nets that repair makes or changes have no extracted values, and
+  # without estimates the resizer sees only their pins (run r8: a 640 um feed
+  # to two bank inputs left on an sg13g2_buf_1, 1.112 ns of slew at sign-off).
+  # From here every net is estimated from its placement, with the level's wire
+  # capacitance scale where it has one. (Estimates from the global routes are
+  # refused once the incremental global route has begun: EST-0005.)
+  if {[info exists ::env(ROUTE_WIRE_CAP_SCALE)]} {
+    dict for {corner scale} $::capacitance_scale {
+      dict set ::capacitance_scale $corner [expr {$scale * $::env(ROUTE_WIRE_CAP_SCALE)}]
+    }
+    read_wire_rc
+  }
+  estimate_parasitics -placement
+
+  # Slew and load against the libraries' limits, such as an SRAM input's
+  # 0.6 ns, which a buffer beside the driver does not mend, with
+  # ECO_SLEW_MARGIN percent kept for the new routes.
+  repair_design -slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
-estimate_parasitics -placement
-
-# Slew and load against the libraries' limits, such as an SRAM input's
-# 0.6 ns, which a buffer beside the driver does not mend, with ECO_SLEW_MARGIN
-# percent kept for the new routes.
-repair_design -slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
-
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # LEGALIZATION
 # New and resized cells are nudged one site and legalized with every other
@@ -156,34 +167,67 @@ foreach inst $locked {
 }
 
 # REROUTE
-# The detailed router cannot read back every wire it wrote: a wire that
-# reaches a pin off its tracks has a diagonal step (DRT-1010). So every net is
-# routed again, on the guides of the global route.
-global_route -end_incremental
-set rerouted 0
+# Only the nets of new, resized or moved cells, and nets whose pins changed,
+# lose their wires. Should the detailed router fail on them, every net is
+# routed again on the guides.
+set touched [dict create]
 foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[$net getSigType] in {SIGNAL CLOCK} && \
+      (![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] != $count)} {
+    dict set touched [$net getName] $net
   }
 }
-utl::info FLW 31 "$rerouted nets routed again"
-
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation] && \
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+global_route -end_incremental
+set rerouted 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+utl::info FLW 47 "$rerouted nets routed again"
+set route_args [list -output_drc $reports/eco_${round}_drc.rpt -verbose 1]
+set full_reroute 0
+if {[catch {detailed_route {*}$route_args} message]} {
+  utl::warn FLW 48 "detailed route of the touched nets failed ($message); every net is routed again"
+  set full_reroute 1
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  detailed_route {*}$route_args
+}
 set rounds 0
 while {[check_antennas] > 0 && $rounds < $::env(DRT_ANTENNA_ROUNDS)} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  detailed_route {*}$route_args
   incr rounds
 }
 check_placement -verbose
 global_connect
 
-save_checkpoint 5_eco
+save_checkpoint $to
 
-set report [open $reports/eco_summary.txt w]
+set report [open $reports/eco_${round}_summary.txt w]
 puts $report "long wires buffered       $long"
 puts $report "cells added or resized    [llength $changed]"
-puts $report "nets routed again         $rerouted"
+puts $report "nets routed again         $rerouted[expr {$full_reroute ? " (every net, after the router failed on the touched ones)" : ""}]"
 puts $report "antenna repair rounds     $rounds"
 close $report

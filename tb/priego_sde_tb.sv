@@ -9,6 +9,10 @@ module priego_sde_tb;
   localparam int FRAME_SEEN = 16;         // edges until a pixel event reaches the corner port
   localparam int CONFIG_SEEN = 65;        // 64 core cycles after the data phase, plus one for the clock race
   localparam int FRAME_GUARD = 128;       // least spacing of a core reset release and the next frame start
+  localparam int FIRST_FRAME_EDGE = 6;    // first edge after a core reset release whose frame start counts
+  localparam int RESET_HOLD_LONG = 40;
+  localparam int RESET_HOLD_SHORT = 16;   // rst_n low for 17 periods and 1.6 ns, just over 8 hclk cycles
+  localparam int RESYNC_WAIT = 120;
   localparam int QUEUE_MARGIN = 40;       // the answer queue may free an entry this many edges before its result
   localparam int QUEUE_SLACK = 8;
   localparam int CORRELATE_WAIT = JOB_HOLD + 64;   // an instance is free again at most JOB_HOLD after its last job
@@ -212,6 +216,7 @@ module priego_sde_tb;
   bit core_in_reset = 1'b1;
   bit core_tracking = 1'b0;
   int core_release_edge = 0;
+  bit release_exact = 1'b0;         // a configuration waits at every release, so frame starts count from FIRST_FRAME_EDGE
   bit row_closed = 1'b1;
   int row_early = -1;
 
@@ -680,8 +685,10 @@ module priego_sde_tb;
       pin_row = 0;
       pin_col = 0;
       pin_parity = pix_fid;
-      if (!core_in_reset) begin
-        if (!core_tracking && k < core_release_edge + FRAME_GUARD) begin
+      if (release_exact && !core_tracking && k - core_release_edge < FIRST_FRAME_EDGE) begin
+        // ignored, the configuration is not yet in the core
+      end else if (!core_in_reset) begin
+        if (!release_exact && !core_tracking && k < core_release_edge + FRAME_GUARD) begin
           fail("bench: frame start too soon after the core reset");
         end
         core_tracking = 1'b1;
@@ -1616,6 +1623,67 @@ module priego_sde_tb;
     end
     if (count_results(resumed, ST_MATCHED) < RESUME_CORNERS) begin
       fail($sformatf("only %0d corners correlated after the second reset", count_results(resumed, ST_MATCHED)));
+    end
+
+    // first edge at which a frame start counts
+    release_edge_check();
+    drain();
+    closing_reads();
+  endtask
+
+  // A core reset with the given hold, then a lone frame start at the given edge after its release
+  task automatic frame_start_after_release(input int hold, input int beat_edge);
+    int beat_sampled;
+    core_reset_assert(1.3);
+    wait_edges(hold);
+    core_reset_release(2.9);
+    repeat (beat_edge) @(negedge clk);
+    pix_valid = 1'b1;
+    pix_sof = 1'b1;
+    pix_sol = 1'b0;
+    pix_fid = next_parity;
+    pix_data = 16'($urandom);
+    beat_sampled = cyc + 1;
+    @(negedge clk);
+    pixel_idle();
+    if (beat_sampled != core_release_edge + beat_edge) begin
+      fail($sformatf("bench: frame start sampled at edge %0d after the release, meant for edge %0d", beat_sampled - core_release_edge, beat_edge));
+    end
+  endtask
+
+  // A corner offered in a core reset waits for a frame start, and one sent an edge before the configuration arrives is ignored.
+  task automatic release_edge_check();
+    int special_tag;
+    int taken_before;
+    wait (pixel_done);
+    source_on = 1'b0;
+    wait_taken();
+    release_exact = 1'b1;
+    fork
+      begin
+        wait (rst_n === 1'b0);
+        @(negedge clk);
+        special_tag = tag_count % 1024;
+        source_queue.push_back({10'(special_tag), pin_parity, 11'd12, 10'd100});
+        tag_count++;
+        watch_tag = special_tag;
+        watch_seen = 1'b0;
+      end
+    join_none
+    taken_before = takes.size();
+    frame_start_after_release(RESET_HOLD_LONG, FIRST_FRAME_EDGE - 1);
+    wait_edges(RESYNC_WAIT);
+    if (takes.size() != taken_before || crn_valid !== 1'b1) begin
+      fail($sformatf("corner taken after a frame start at edge %0d of the release, before the configuration arrived", FIRST_FRAME_EDGE - 1));
+    end
+    frame_start_after_release(RESET_HOLD_SHORT, FIRST_FRAME_EDGE);
+    wait_edges(RESYNC_WAIT);
+    if (takes.size() != taken_before + 1) begin
+      fail($sformatf("held corner not taken after a frame start at edge %0d of the release", FIRST_FRAME_EDGE));
+    end
+    wait_edges(LAT + 8);
+    if (!watch_seen || watch_status != ST_STALE) begin
+      fail($sformatf("corner held across the release: seen %0d, status %0d, expected STALE", watch_seen, watch_status));
     end
   endtask
 
