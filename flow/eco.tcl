@@ -85,6 +85,48 @@ utl::info FLW 45 "[llength $port_nets] port nets left alone by repair"
 # understates their delay: a hold repair errs toward more delay, not less.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# HOLD LEFT BY REPAIR
+# repair_timing can leave hold endpoints (RSZ-0064). In run r14 its pass on
+# the extracted values inserted no buffer and left -0.066 ns at a scan input
+# whose capture clock is 0.4 ns later than its launch. In the later rounds
+# each endpoint still under the margin at any corner gets a delay cell
+# before its pin, where setup at slow can take the cell's delay.
+set mended 0
+if {$round > 1} {
+  set port_net_names [lmap net $port_nets {get_full_name $net}]
+  set endpoints [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set name [get_full_name [$path pin]]
+    if {![dict exists $endpoints $name]} {
+      dict set endpoints $name [$path slack]
+    }
+  }
+  # Paths are read before any edit, which invalidates them.
+  dict for {name hold} $endpoints {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getName] in $port_net_names} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup > 2.0} {
+      set cell sg13g2_dlygate4sd3_1
+    } elseif {$setup > 1.0} {
+      set cell sg13g2_dlygate4sd1_1
+    } else {
+      utl::warn FLW 49 "$name: hold [format %.3f [sta::time_sta_ui $hold]] ns, setup $setup ns leaves no room for a delay cell"
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -load_pins [list $pin] -buffer_cell $cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+    incr mended
+  }
+  utl::info FLW 50 "$mended hold endpoints given a delay cell"
+}
+
 # LONG WIRES
 # In the first round, a gate whose extracted slew exceeds ECO_MAX_SLEW at the
 # slow corner gets a buffer beside it to drive the wire. The resizer's own
@@ -227,6 +269,7 @@ save_checkpoint $to
 
 set report [open $reports/eco_${round}_summary.txt w]
 puts $report "long wires buffered       $long"
+puts $report "hold delay cells          $mended"
 puts $report "cells added or resized    [llength $changed]"
 puts $report "nets routed again         $rerouted[expr {$full_reroute ? " (every net, after the router failed on the touched ones)" : ""}]"
 puts $report "antenna repair rounds     $rounds"
