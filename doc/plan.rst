@@ -170,10 +170,63 @@ The partition's budgets are our own. Every partition port is registered inside t
 
 In shift mode every partition port has 20 ns, half the 40 ns period on each side of the partition edge. The budgets are revised once, after flat timing with extracted parasitics in all four contexts.
 
+We revised them from flat timing of run r14's routed top before its ECO (``scripts/flat_timing.sh`` on the extracted route, both levels' SPEF, all four instances at slow and fast). Only hold moved. Setup had at least 0.24 ns left at every input (u_corr1 ``job_data``, 2.259 ns at slow against 2.5) and 2.4 ns at every output, so the setup budgets stand. The revised hold budgets hold in shift mode too, since hold does not depend on the period, and the chain ends keep theirs.
+
+.. list-table:: Partition port budgets, after revision (``clk`` 8.333 ns)
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - max / min (ns)
+     - flat figure behind the change
+   * - ``rst_n``, ``job_valid``, ``job_data``, ``ld_bank``, ``ld_rsp_valid``, ``ld_rsp_data``
+     - in
+     - 2.5 / -0.25
+     - inputs reached the pins up to 0.145 ns before the partition's mean clock (u_corr3 ``ld_rsp_valid`` at slow, -0.113 ns at fast; ``ld_bank`` -0.066 ns, ``job_valid`` -0.027 ns and ``rst_n`` -0.039 ns at fast), against a minimum of 0
+   * - ``job_error``, ``ld_req_valid``, ``ld_req_addr``, ``res_valid``, ``res_data``
+     - out
+     - 5.833 / -0.25
+     - the top's capture registers needed the outputs held up to 0.182 ns after the partition's mean clock (u_corr1 ``ld_req_addr`` at slow, ``res_data`` 0.071 ns), against 0.05 ns
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - unchanged
+     - 0.098 ns of hold left at ``scan_in`` (u_corr2, fast) and 2.2 ns of setup; ``scan_out`` needs no hold after the clock
+
+The budgets keep about 0.1 ns beyond the worst flat figure. The u_corr1 figures come from its clock, which arrives 0.61 ns before the other instances' at slow (its registers' mean 3.391 ns against 4.004 to 4.100). The top's tree is to be balanced to the partitions' insertion delay, which moves those figures, so the revised budgets are checked again by flat timing of the rebuilt top.
+
 Floorplan
 ---------
 
 The outlines were fixed from the first synthesis (run records r1 and r2). At 16 lanes a partition came to 43,618 cells, 2.4 times the estimate, mostly because a lane maps to about 1,550 cells. We build 8 lanes, the setting in the accepted range nearest the 18,000-cell estimate: 30,553 cells and 444,693 um2, or 502,478 um2 once every flop is a scan flop.
+
+Sizes after synthesis
+~~~~~~~~~~~~~~~~~~~~~
+
+The specification estimated 18,000 cells for a partition and 13,000 for the top. The sizes below replace those estimates. Cells are counted without the buffers that mapping leaves, and the top is synthesized with the partition as a black box.
+
+.. list-table:: Cells after synthesis
+   :header-rows: 1
+
+   * - level
+     - specification's estimate
+     - first synthesis, 16 lanes (r1, 3201fa3)
+     - first synthesis, 8 lanes (r2, f80e6cd)
+     - latest synthesis
+     - sign-off size limit
+   * - ``sde_correlator``
+     - 18,000
+     - 43,618
+     - 30,553
+     - 31,297 (r6 at feaf103, the same up to r13)
+     - 54,000 (1.5 x 36,000)
+   * - ``priego_sde``
+     - 13,000
+     - 10,052
+     - 10,093
+     - 10,190 (r7 at 4ba648d, the same up to r13)
+     - 39,000 (1.5 x 26,000)
+
+At 8 lanes the partition's synthesized cells take 444,693 um2, and 502,478 um2 once every flop is a scan flop (r2). It grew with the path fixes in the RTL, to 30,579 cells in r3 and 31,139 cells with 4,059 flops in r5, and has stayed at 31,297 since r6. The top came to 10,202 cells in r6 and 10,190 from r7 on. The partition stays 1.7 times its estimate, and the top at 0.8 times its own.
 
 Partition
 ~~~~~~~~~
@@ -194,6 +247,101 @@ Top
 - The die is 3,392.16 x 2,245.32 um, 7.62 mm2, with a ratio of 1.51: the bank column, its halo, the top column and the margins take 1,048.80 um of the width, the partitions and the channel the rest, and the two partition rows and the spine the height.
 - Power is on TopMetal1 (2.2 um on 50.4 um) and TopMetal2 (4.0 um on 100.8 um). TopMetal2 joins the partitions' TopMetal1 pins through a macro grid, and Metal5 stripes cross the banks' supply pins. Beside the banks the grid generator leaves some crossings of a row's rail and a TopMetal1 strap without their via stack, among them the middle gap's VDD rail from the west edge to the column; the flow copies a stack onto each such crossing on a row's edge (``PDN_RAIL_VIAS``, after run r12's IR drop in the gap).
 - The banks block Metal2 and Metal4 over their whole area, so no vertical wire can cross a bank, and the global router only searches near a net's own pins. West of the top column, a net may therefore reach only one place (a pair's channel or the middle gap) besides the column. The band buffer's cells that serve one bank pin are set beside it at placement: the tie cells of its test and mask inputs and the capture flop of each data output in the rows nearest the bank, the pair multiplexer of each bit midway between the two banks' capture flops, which face each other at the same x. The channels are fenced for placement, so that other units' cells stay in the column, and the middle gap, one row between the halos, holds only the buffers of the west ports, each at its pin, so that it drives the wire to the column itself (run record r9). At placement and at every legalization after it, a net that reaches two places gets a buffer for each place at the column's edge, or its driving buffer moves there. The top's scan chains sweep each channel from the column and back. The first global route of the top found its overflow over the banks (run record r6); with these rules it has none (run record r7).
+
+Final floorplan
+~~~~~~~~~~~~~~~
+
+The table gives the floorplan of the best top run recorded so far. Each row names the run and the record that it was read from, so that a row can be replaced when a later run is recorded. A figure marked as derived or as from the floorplan script was not read from a committed record.
+
+.. list-table:: Floorplan figures
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run, commit
+     - read from
+   * - top die
+     - 3,392.16 x 2,245.32 um, 7,616,485 um2, ratio 1.51
+     - r12, 276c218
+     - run table, sign-off figures (``die_area_um2``)
+   * - top core
+     - 7,522,380 um2, 3,372.96 x 2,230.20 um inside margins of 9.60 and 7.56 um
+     - r12, 276c218
+     - sign-off figures (``core_area_um2``); the sides from the flow settings
+   * - partition die
+     - 1,171.68 x 1,024.38 um, 1,200,246 um2
+     - r7, f1f67e5 (unchanged up to r13)
+     - run table, sign-off figures of the partition
+   * - top standard-cell area, placed
+     - 483,231 um2
+     - r12, 276c218
+     - sign-off figures (``cell_area_um2``)
+   * - top macro area
+     - 6,001,801 um2 (eight banks of 784.48 x 191.34 um, four partitions)
+     - 
+     - derived from the macro outlines
+   * - top utilization, cells and macros over the core
+     - 86.2 %
+     - r12, 276c218
+     - derived from the two areas above, not a recorded figure
+   * - top starting utilization, cells with scan flops over the rows
+     - 29.0 %
+     - r2, f80e6cd
+     - run record r2 (not recorded since)
+   * - partition starting utilization
+     - 53.3 %
+     - r5, 651337d
+     - run record r5
+   * - partition standard-cell area, placed
+     - 606,935 um2
+     - r7, f1f67e5
+     - sign-off figures of the partition
+   * - outline ratio, plain channel, spine, bank channels
+     - 1.511, 29.76 um, 181.44 um, 61.92 um
+     - r7, 4ba648d
+     - ``check_floorplan.tcl`` (passed again in r13, figures not recorded)
+
+.. list-table:: Macro placement of run r12, lower-left corners, from the floorplan script at 276c218
+   :header-rows: 1
+
+   * - instance
+     - x (um)
+     - y (um)
+     - orientation
+   * - ``u_corr0``
+     - 1,009.44
+     - 1,213.38
+     - R0
+   * - ``u_corr1``
+     - 2,210.88
+     - 1,213.38
+     - R0
+   * - ``u_corr2``
+     - 1,009.44
+     - 7.56
+     - MX
+   * - ``u_corr3``
+     - 2,210.88
+     - 7.56
+     - MX
+   * - banks 0 and 1
+     - 9.60
+     - 1,874.88 and 1,621.62
+     - R0 and MX
+   * - banks 2 and 3
+     - 9.60
+     - 1,391.04 and 1,137.78
+     - R0 and MX
+   * - banks 4 and 5
+     - 9.60
+     - 910.98 and 657.72
+     - R0 and MX
+   * - banks 6 and 7
+     - 9.60
+     - 427.14 and 173.88
+     - R0 and MX
+
+In r12 the middle gap between banks 3 and 4 was 35.46 um, one row between the halos. From commit edc4105 it is 100 um and the placer fills at most 40 % of it, so that repair beside the west pins finds room. The banks then stand at 1,905.12, 1,651.86, 1,421.28, 1,168.02, 880.74, 627.48, 396.90 and 143.64 um (banks 0 to 7, from the floorplan script), and the column is 1,952.82 um tall. The partitions do not move. That floorplan has not been run yet.
 
 RTL freeze
 ----------
