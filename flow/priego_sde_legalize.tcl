@@ -488,6 +488,79 @@ proc delay_early_port_registers {} {
 }
 set ::port_delays 0
 
+# PARTITION CLOCKS
+# The tree builder set the partitions' clock pins apart: in run r14 flat
+# timing put u_corr1's registers 0.61 ns ahead of the other instances' at the
+# slow corner and 0.73 ns ahead of the top's mean, and the port budgets of
+# both levels count from the mean. Each partition's clock pin should arrive
+# at the top registers' mean less the insertion delay of the partition's
+# slow view (the middle of its clock tree paths). A pin that is early by more
+# than half a step gets one sg13g2_buf_16 for each CTS_PORT_DELAY_STEP,
+# rounded, before it. Like the port registers' delays, this runs on placement
+# estimates after the tree and once more on the first global routes.
+proc partition_insertion {master} {
+  foreach lib $::env(LIBS_SLOW) {
+    if {[file tail $lib] ne "${master}_slow.lib"} {
+      continue
+    }
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set times [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text]
+    if {[llength $times] != 4} {
+      utl::error FLW 35 "no clock tree paths for $master in $lib"
+    }
+    return [expr {([lindex $times 1] + [lindex $times 3]) / 2.0 * 1e-9}]
+  }
+  utl::error FLW 36 "no slow view for $master"
+}
+
+proc delay_early_partitions {} {
+  global block
+  if {[grt::have_routes]} {
+    if {[info exists ::partition_delays_routed]} {
+      return 0
+    }
+    set ::partition_delays_routed 1
+  } else {
+    foreach inst [$block getInsts] {
+      if {[string match partition_delay_* [$inst getName]]} {
+        return 0
+      }
+    }
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+  }
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [dict get $means slow]
+  set step [expr {$::env(CTS_PORT_DELAY_STEP) * 1e-9}]
+  set added 0
+  set report {}
+  foreach inst [find_macros $::env(FLOORPLAN_PARTITIONS) 4] {
+    set iterm [$inst findITerm clk]
+    set pin [sta::find_pin "[$inst getName]/clk"]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+    set lead [expr {$mean - [partition_insertion [[$inst getMaster] getName]] - $arrival}]
+    set count [expr {int(round($lead / $step))}]
+    lappend report [format "%s %+.3f ns" [$inst getName] [expr {$lead * 1e9}]]
+    for {set index 0} {$index < $count} {incr index} {
+      set net [$iterm getNet]
+      lassign [$iterm getAvgXY] found x y
+      while {[$block findInst partition_delay_$::partition_delays] ne "NULL"} {
+        incr ::partition_delays
+      }
+      insert_buffer -net [$net getName] -load_pins [list $pin] -buffer_cell sg13g2_buf_16 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name partition_delay_$::partition_delays -net_name partition_delay_net_$::partition_delays
+      incr ::partition_delays
+      incr added
+    }
+  }
+  utl::info FLW 37 "partition clock leads [join $report {, }]; $added delay buffers"
+  return $added
+}
+set ::partition_delays 0
+
 # WEST PORT BUFFERS
 # The corner and pixel ports stand on the west edge in the middle gap, about
 # 850 um west of the logic in the column. The port buffers went to the logic,
@@ -535,6 +608,7 @@ proc legalize {} {
     set registers [buffer_branch_registers]
     set splits [split_wide_clock_nets]
     delay_early_port_registers
+    delay_early_partitions
     set port_buffers [west_port_buffers_to_pins]
     if {$port_buffers} {
       utl::info FLW 34 "$port_buffers west port buffers set at their pins"
