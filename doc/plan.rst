@@ -170,7 +170,7 @@ The partition's budgets are our own. Every partition port is registered inside t
 
 In shift mode every partition port has 20 ns, half the 40 ns period on each side of the partition edge. The budgets are revised once, after flat timing with extracted parasitics in all four contexts.
 
-We revised them from flat timing of run r14's routed top before its ECO (``scripts/flat_timing.sh`` on the extracted route, both levels' SPEF, all four instances at slow and fast). Only hold moved. Setup had at least 0.24 ns left at every input (u_corr1 ``job_data``, 2.259 ns at slow against 2.5) and 2.4 ns at every output, so the setup budgets stand. The revised hold budgets hold in shift mode too, since hold does not depend on the period, and the chain ends keep theirs.
+We revised them from flat timing of run r14's routed top before its ECO (``scripts/flat_timing.sh`` on the extracted route, both levels' SPEF, all four instances at slow and fast). Only the input hold budget moved. Setup had at least 0.24 ns left at every input (u_corr1 ``job_data``, 2.259 ns at slow against 2.5) and 2.4 ns at every output, so the setup budgets stand. The revised input hold budget holds in shift mode too, since hold does not depend on the period.
 
 .. list-table:: Partition port budgets, after revision (``clk`` 8.333 ns)
    :header-rows: 1
@@ -185,14 +185,14 @@ We revised them from flat timing of run r14's routed top before its ECO (``scrip
      - inputs reached the pins up to 0.145 ns before the partition's mean clock (u_corr3 ``ld_rsp_valid`` at slow, -0.113 ns at fast; ``ld_bank`` -0.066 ns, ``job_valid`` -0.027 ns and ``rst_n`` -0.039 ns at fast), against a minimum of 0
    * - ``job_error``, ``ld_req_valid``, ``ld_req_addr``, ``res_valid``, ``res_data``
      - out
-     - 5.833 / -0.25
-     - the top's capture registers needed the outputs held up to 0.182 ns after the partition's mean clock (u_corr1 ``ld_req_addr`` at slow, ``res_data`` 0.071 ns), against 0.05 ns
+     - unchanged
+     - only u_corr1 needed the outputs held past the budget's 0.05 ns (``ld_req_addr`` 0.182 ns and ``res_data`` 0.071 ns at slow), because its clock led the other instances' by 0.61 ns; the top's tree now balances the partitions' clocks instead
    * - ``scan_in``, ``scan_out``
      - in, out
      - unchanged
      - 0.098 ns of hold left at ``scan_in`` (u_corr2, fast) and 2.2 ns of setup; ``scan_out`` needs no hold after the clock
 
-The budgets keep about 0.1 ns beyond the worst flat figure. The u_corr1 figures come from its clock, which arrives 0.61 ns before the other instances' at slow (its registers' mean 3.391 ns against 4.004 to 4.100). The top's tree is to be balanced to the partitions' insertion delay, which moves those figures, so the revised budgets are checked again by flat timing of the rebuilt top.
+The input budget keeps about 0.1 ns beyond the worst flat figure. An output hold budget of -0.25 ns was tried first: the partition's tree then added 380 hold buffers, and its global route after repair ended with congestion (GRT-0116). Across the partition edges the flat hold slack itself was positive in that run (0.205 ns in, 0.094 ns out, at fast); the budgets are checked again by flat timing of the rebuilt top.
 
 Floorplan
 ---------

@@ -36,16 +36,17 @@ set clk_reference [at_mean_arrival clk]
 # top in the spine. The side that launches across the edge has 2.5 ns from the
 # clock to the pin, and the side that captures has the rest of the period.
 # rst_n comes from a release flop of the top, so it is timed like the others.
-# The hold budgets were revised once from flat timing of run r14 in all four
-# contexts: inputs reached the pins up to 0.145 ns before the mean clock
-# (u_corr3 ld_rsp_valid, slow), and the top's capture registers needed the
-# outputs held up to 0.182 ns after it (u_corr1 ld_req_addr, slow).
+# The input hold budget was revised once from flat timing of run r14 in all
+# four contexts: inputs reached the pins up to 0.145 ns before the mean clock
+# (u_corr3 ld_rsp_valid, slow). The outputs keep theirs: only u_corr1, whose
+# clock led the others by 0.61 ns, needed them held longer (0.182 ns), and
+# the top's tree now balances the partitions' clocks.
 set partition_inputs [get_ports {rst_n job_valid job_data[*] ld_bank[*] ld_rsp_valid ld_rsp_data[*]}]
 set partition_outputs [get_ports {job_error ld_req_valid ld_req_addr[*] res_valid res_data[*]}]
 set_input_delay {*}$clk_reference -max 2.5 $partition_inputs
 set_input_delay {*}$clk_reference -min -0.25 $partition_inputs
 set_output_delay {*}$clk_reference -max 5.833 $partition_outputs
-set_output_delay {*}$clk_reference -min -0.25 $partition_outputs
+set_output_delay {*}$clk_reference -min 0.0 $partition_outputs
 
 # SCAN PORTS
 # The chain ends are wired to the top's scan pins with no register between.

@@ -32,13 +32,12 @@ set clk_reference [at_mean_arrival clk]
 # quarter for its wiring, so each side of the partition edge gets half.
 # The other ports are held during shift and take the same budget, rst_n among
 # them since it clears directly here.
-# Hold is the same in both modes, so the data ports keep the functional
-# mode's revised hold budgets (-0.25 ns), and the chain ends keep 0.
+# Hold is the same in both modes, so the data inputs keep the functional
+# mode's revised hold budget (-0.25 ns).
 set partition_inputs [get_ports {rst_n job_valid job_data[*] ld_bank[*] ld_rsp_valid ld_rsp_data[*] scan_in[*]}]
 set partition_outputs [get_ports {job_error ld_req_valid ld_req_addr[*] res_valid res_data[*] scan_out[*]}]
 set_input_delay {*}$clk_reference -max 20.0 $partition_inputs
 set_input_delay {*}$clk_reference -min -0.25 [get_ports {rst_n job_valid job_data[*] ld_bank[*] ld_rsp_valid ld_rsp_data[*]}]
 set_input_delay {*}$clk_reference -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$clk_reference -max 20.0 $partition_outputs
-set_output_delay {*}$clk_reference -min -0.25 [get_ports {job_error ld_req_valid ld_req_addr[*] res_valid res_data[*]}]
-set_output_delay {*}$clk_reference -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_reference -min 0.0 $partition_outputs
