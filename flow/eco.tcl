@@ -210,8 +210,11 @@ foreach inst $locked {
 
 # REROUTE
 # Only the nets of new, resized or moved cells, and nets whose pins changed,
-# lose their wires. Should the detailed router fail on them, every net is
-# routed again on the guides.
+# lose their wires, unless there are more than ECO_REROUTE_ALL of them; then,
+# or should the detailed router fail on them, every net is routed again on the
+# guides. In run r14 the first round touched 3,078 nets in the crowded corner
+# of the column and spine: after 70 minutes the router still had 6,460
+# violations, where routing every net had taken 85 minutes in all.
 set touched [dict create]
 foreach net [$block getNets] {
   set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
@@ -243,9 +246,11 @@ dict for {name net} $touched {
 }
 utl::info FLW 47 "$rerouted nets routed again"
 set route_args [list -output_drc $reports/eco_${round}_drc.rpt -verbose 1]
-set full_reroute 0
-if {[catch {detailed_route {*}$route_args} message]} {
-  utl::warn FLW 48 "detailed route of the touched nets failed ($message); every net is routed again"
+set full_reroute [expr {$rerouted > $::env(ECO_REROUTE_ALL)}]
+if {$full_reroute || [catch {detailed_route {*}$route_args} message]} {
+  if {!$full_reroute} {
+    utl::warn FLW 48 "detailed route of the touched nets failed ($message); every net is routed again"
+  }
   set full_reroute 1
   set rerouted 0
   foreach net [$block getNets] {
@@ -271,6 +276,6 @@ set report [open $reports/eco_${round}_summary.txt w]
 puts $report "long wires buffered       $long"
 puts $report "hold delay cells          $mended"
 puts $report "cells added or resized    [llength $changed]"
-puts $report "nets routed again         $rerouted[expr {$full_reroute ? " (every net, after the router failed on the touched ones)" : ""}]"
+puts $report "nets routed again         $rerouted[expr {$full_reroute ? " (every net)" : " (the touched nets)"}]"
 puts $report "antenna repair rounds     $rounds"
 close $report

@@ -86,6 +86,8 @@ ECO_HOLD_MARGIN := 0.1
 ECO_SLEW_MARGIN := 20
 # Extracted output slew in ns above which a gate gets a buffer.
 ECO_MAX_SLEW := 1.0
+# Touched nets above which every net is routed again.
+ECO_REROUTE_ALL := 500
 
 # FINAL
 # Filler cells only: the kit's decap cells break Metal1 spacing.

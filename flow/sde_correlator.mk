@@ -56,6 +56,8 @@ ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN := 0.02
 # Extracted output slew in ns above which a gate gets a buffer.
 ECO_MAX_SLEW := 1.0
+# Touched nets above which every net is routed again.
+ECO_REROUTE_ALL := 500
 
 # FINAL
 # Filler cells only: the kit's decap cells break Metal1 spacing.
