@@ -192,7 +192,7 @@ We revised them from flat timing of run r14's routed top before its ECO (``scrip
      - unchanged
      - 0.098 ns of hold left at ``scan_in`` (u_corr2, fast) and 2.2 ns of setup; ``scan_out`` needs no hold after the clock
 
-The input budget keeps about 0.1 ns beyond the worst flat figure. An output hold budget of -0.25 ns was tried first: the partition's tree then added 380 hold buffers, and its global route after repair ended with congestion (GRT-0116). Across the partition edges the flat hold slack itself was positive in that run (0.205 ns in, 0.094 ns out, at fast); the budgets are checked again by flat timing of the rebuilt top.
+The input budget keeps about 0.1 ns beyond the worst flat figure. Both hold budgets at -0.25 ns were tried first: the partition's tree then added 380 hold buffers, and its global route after repair ended with congestion (GRT-0116). With the input budget alone the tree added 311 and the global route 129, and it routed without overflow. Across the partition edges the flat hold slack itself was positive in that run (0.205 ns in, 0.094 ns out, at fast); the budgets are checked again by flat timing of the rebuilt top.
 
 Floorplan
 ---------
