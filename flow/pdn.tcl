@@ -90,6 +90,7 @@ proc add_rail_vias {} {
     # A stack that the grid placed, as offsets from its Metal1 via.
     set template {}
     foreach swire [$net getSWires] {
+      if {[llength $template] > 0} { break }
       foreach box [$swire getWires] {
         if {[llength $template] > 0} { break }
         if {![$box isVia] || [$box getBlockVia] eq "NULL" || [[[$box getBlockVia] getBottomLayer] getName] ne "Metal1"} { continue }

@@ -77,10 +77,11 @@ DRT_ANTENNA_ROUNDS := 3
 
 # ECO
 # Margins in ns for the repair on the extracted routed database, and in
-# percent of the slew limits. Every net is routed again after the repair, and
-# the new routes moved setup by up to 0.3 ns and hold by 0.07 ns (runs r7, r8).
-# Run r12 lost 0.091 ns of hold between the repair on estimates and sign-off;
-# hold is now repaired on extracted values first, with 0.1 ns kept.
+# percent of the slew limits. New routes moved setup by up to 0.3 ns and hold
+# by 0.07 ns (runs r7, r8), and run r12 lost 0.091 ns of hold between the
+# repair on estimates and sign-off. The hold margin applies to every hold
+# pass: on extracted values, on estimates after the setup repair, and in the
+# second round on the new routes extracted again.
 ECO_SETUP_MARGIN := 0.15
 ECO_HOLD_MARGIN := 0.1
 ECO_SLEW_MARGIN := 20
