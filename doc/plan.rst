@@ -341,7 +341,7 @@ The table gives the floorplan of the best top run recorded so far. Each row name
      - 427.14 and 173.88
      - R0 and MX
 
-In r12 the middle gap between banks 3 and 4 was 35.46 um, one row between the halos. From commit edc4105 it is 100 um and the placer fills at most 40 % of it, so that repair beside the west pins finds room. The banks then stand at 1,905.12, 1,651.86, 1,421.28, 1,168.02, 880.74, 627.48, 396.90 and 143.64 um (banks 0 to 7, from the floorplan script), and the column is 1,952.82 um tall. The partitions do not move. That floorplan has not been run yet.
+In r12 the middle gap between banks 3 and 4 was 35.46 um, one row between the halos. From run r14 (commit 1671bc5) it is 100 um, and only its west 120 um is open to cells, so that the port buffers and repair on their nets find room beside the pins; with the whole gap open, legalization after the tree had filled it with the column's logic. The banks then stand at 1,905.12, 1,651.86, 1,421.28, 1,168.02, 880.74, 627.48, 396.90 and 143.64 um (banks 0 to 7, from the floorplan script), and the column is 1,952.82 um tall. The partitions do not move.
 
 RTL freeze
 ----------

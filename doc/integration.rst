@@ -1,0 +1,508 @@
+Priego-SDE integration
+======================
+
+Priego-SDE (top level ``priego_sde``) is a hard block that matches image corners between the two eyes of a rectified stereo pair. It takes a pixel stream and a corner stream on the core clock ``clk`` (120 MHz), keeps the last 16 rows of both eyes in eight 512x64 SRAMs, hands each corner to one of four placed copies of the correlator partition ``sde_correlator`` and returns one 64-bit result for every corner, 852 core cycles after the corner was taken (8 lanes). Thresholds and frame size sit behind an AHB-Lite slave on the fabric clock ``hclk``. The block is built in IHP SG13G2 on one supply, with signals on Metal2 to Metal5 and power on TopMetal1 and TopMetal2. Port behaviour, the result word and the registers are given in the interface note.
+
+Figures are from run r12 (commit 276c218), the best top run recorded so far, unless a row names another run. Pin positions are computed from the top's floorplan script at commit edc4105 and have not yet been read back from a routed database. The placed database of the top build that followed edc4105 shows the same positions, but it is not a recorded run, and the positions must be checked again against the DEF of the run that is handed off.
+
+Outline and pins
+----------------
+
+The die is 3,392.16 x 2,245.32 um (7,616,485 um2). The core lies 9.60 um inside the west and east edges and 7.56 um inside the north and south edges. The origin is the south-west corner of the die.
+
+Pins are spread in the order listed, from the lower coordinate up and buses from bit 0. The layer alternates from pin to pin, starting with the first layer named. Each pin is 0.20 um wide (the layer's width) and 1.0 um deep at the die edge.
+
+.. list-table:: Pins by edge, from the floorplan script
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - layers
+     - span (um)
+     - step (um)
+   * - west (x = 0)
+     - ``pix_data[15:0]``, ``pix_fid``, ``pix_sof``, ``pix_sol``, ``pix_valid``, ``clk``, ``rst_n``, ``crn_data[31:0]``, ``crn_ready``, ``crn_valid`` (56)
+     - Metal3, Metal5
+     - y 1,073.94 to 1,166.34
+     - 1.68
+   * - east (x = 3,392.16)
+     - ``res_data[63:0]``, ``res_valid`` (65)
+     - Metal3, Metal5
+     - y 1,042.02 to 1,203.30
+     - 2.52
+   * - north (y = 2,245.32)
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``, ``hreadyout``, ``hrdata[31:0]``, ``hresp``, ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]`` (130)
+     - Metal2, Metal4
+     - x 816.48 to 1,002.24
+     - 1.44
+   * - south
+     - none
+     -
+     -
+     -
+
+.. list-table:: Clock, reset and test pins, from the floorplan script
+   :header-rows: 1
+
+   * - pin
+     - edge
+     - layer
+     - position (um)
+   * - ``clk``
+     - west
+     - Metal3
+     - y 1,107.54
+   * - ``rst_n``
+     - west
+     - Metal5
+     - y 1,109.22
+   * - ``hclk``
+     - north
+     - Metal2
+     - x 816.48
+   * - ``hresetn``
+     - north
+     - Metal4
+     - x 817.92
+   * - ``scan_en``
+     - north
+     - Metal2
+     - x 943.20
+   * - ``test_mode``
+     - north
+     - Metal4
+     - x 944.64
+
+The west pins enter in the gap between the middle bank pairs (banks 3 and 4), the only place where every layer crosses the bank column. The east pins face the spine between the two partition rows, and the north pins come down onto the top column.
+
+Note that run r12 was built with a middle gap of 35.46 um, so its west pins sat at y 1,108.38 to 1,131.48 um, 0.42 um apart. From commit edc4105 the gap is 100 um (``FLOORPLAN_PIN_GAP``), which gives the spread above. That floorplan has not been run yet. The east and north pins did not move.
+
+Some pins are constant or unread by design: ``hreadyout`` is always high, ``hresp`` always OKAY and ``res_data[63:62]`` always 0, while ``htrans[0]`` and ``hwdata[31:27]`` are not read. The ID register reads 0x5344_0801 in this build, since ``LANES`` is 8. The interface note gives the value for 16 lanes.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin edge
+     - function mode
+     - shift mode
+     - uncertainty, setup / hold
+   * - ``clk``
+     - west
+     - 8.333 ns (120 MHz)
+     - 40 ns
+     - 0.25 / 0.05 ns
+   * - ``hclk``
+     - north
+     - 16.667 ns (60 MHz)
+     - 40 ns
+     - 0.25 / 0.05 ns
+
+The two clocks are asynchronous. Each has its own tree inside the block, built with a fanout limit of 8. Clock gates (``sg13g2_slgcp_1``) sit on the lanes, the normalizer, the refinement, each bank's capture registers and each crossbar stage, with ``scan_en`` as their test enable. Jitter beyond the uncertainty above is not covered by sign-off.
+
+Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin, so the SoC must balance its own registers at each interface against that arrival. The top's insertion delay is not recorded for r12. As an estimate, the flow's report after the tree in run r7 put the top's register clock arrivals at 3.25 to 4.19 ns at the slow corner, and the release run's flat timing read a ``clk`` spread of 1.48 ns at the slow corner over both levels' registers.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously.
+
+- ``rst_n`` may be asserted and released at any time, with or without a clock. In function mode it reaches only the two flops of the core reset synchronizer, and one more flop for each destination releases the core. The top's core clears rise after the third rising edge of ``clk`` at which ``rst_n`` is high, and the clears inside the partitions after the fourth, since each partition registers its ``rst_n`` once more. All four partitions leave reset on the same edge.
+- ``hresetn`` has no synchronizer. It clears the fabric registers directly, so it must be released on a rising edge of ``hclk`` within the AHB input budget (8.3 ns), as AHB requires. Sign-off checks recovery and removal at the fabric clears from this pin.
+
+.. list-table:: One reset alone, read from the RTL
+   :header-rows: 1
+
+   * - 
+     - ``rst_n`` low, ``hresetn`` high
+     - ``hresetn`` low, ``rst_n`` high
+   * - cleared
+     - pixel input, band buffer read flags and capture registers, load crossbar, dispatcher with its answer queue and the corner counts, result merge, the core side of the crossings (configuration back to its defaults, status request), all four partitions
+     - AHB slave and its registers (CTRL, FRAME and THRESH to their reset values), the fabric side of the crossings (configuration request, STATUS, CORNERS and ANSWERED read zero)
+   * - keeps running
+     - the AHB slave, which takes transfers as usual, the registers, which keep their values, and the configuration handshake, which keeps requesting
+     - the whole core: pixels, corners and results go on with the configuration that the core took last
+   * - not cleared
+     - SRAM contents, the crossing copy registers
+     - SRAM contents, the crossing copy registers
+   * - after release
+     - the core takes the held configuration within 64 core cycles, takes no corner before a configuration and a frame start, and answers STALE until the second frame start (interface note, section "Resets")
+     - the reset values reach the core with the next transfer, within 64 core cycles, so software must write CTRL, FRAME and THRESH again. STATUS, CORNERS and ANSWERED read zero until the next status transfer
+
+Neither reset alone can stop the handshakes, in any phase and in either release order (bench runs ``fabric_reset`` and ``core_reset``). In test mode every core clear follows ``rst_n`` directly, at the top and in the partitions, and the fabric clears follow ``hresetn`` as in function mode.
+
+Clock-domain crossings
+----------------------
+
+.. list-table:: Crossings, from the sign-off crossing list and the RTL
+   :header-rows: 1
+
+   * - from
+     - to
+     - signal
+     - scheme
+   * - ``rst_n`` pin
+     - ``clk``
+     - core reset
+     - two-flop reset synchronizer, bypassed in test mode
+   * - ``hclk``
+     - ``clk``
+     - configuration request
+     - two-flop synchronizer (``sde_sync``)
+   * - ``clk``
+     - ``hclk``
+     - configuration acknowledge
+     - two-flop synchronizer
+   * - ``clk``
+     - ``hclk``
+     - status request
+     - two-flop synchronizer
+   * - ``hclk``
+     - ``clk``
+     - status acknowledge
+     - two-flop synchronizer
+   * - ``hclk``
+     - ``clk``
+     - configuration copy, 44 bits (enable, width, height, min_score, ratio)
+     - held still while its request is up, taken once the synchronized request is seen
+   * - ``clk``
+     - ``hclk``
+     - status copy, 68 bits (job_error, CORNERS, ANSWERED)
+     - held still while its request is up, taken once the synchronized request is seen
+
+Both handshakes are four-phase and start again as soon as they end. The SDC bounds every path between the two clocks to 8.333 ns, ignoring clock latency, and cuts its hold check, in both modes. Every port but ``rst_n`` is synchronous to one of the two clocks, and ``scan_en`` and ``test_mode`` are static in each mode.
+
+Scan
+----
+
+Every flop is a scan flop, on 20 chains. A chain holds flops of one clock only and never ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - shift clock
+     - length (run r7)
+   * - 0 to 15
+     - chain 4i + k is chain k of ``u_corr``\ i
+     - ``clk``
+     - 1,014 or 1,015
+   * - 16 to 18
+     - core flops of the top
+     - ``clk``
+     - 1,294 to 1,296
+   * - 19
+     - fabric flops of the top
+     - ``hclk``
+     - 180
+
+The lengths were read in run r7 and are not recorded for r12. The top's chains are stitched after placement, so their order follows the layout of each run.
+
+Shift is done as follows:
+
+- ``test_mode`` is held at 1 for the whole test. Every core clear then follows ``rst_n`` and every fabric clear ``hresetn``, with the reset synchronizer bypassed.
+- ``rst_n`` and ``hresetn`` are held high, because either one low clears its flops directly.
+- ``scan_en`` is set to 1. It selects every scan input and opens every clock gate.
+- ``clk`` and ``hclk`` run at 40 ns (25 MHz). ``scan_in`` must be driven, and ``scan_out`` is strobed, 10 ns from the edge as counted from the mean clock arrival. Every other input is held and has the same 10 ns.
+
+In function mode ``scan_en`` and ``test_mode`` must be 0. Neither is timed as data in either mode, so both must be static while the clocks run.
+
+Our shift simulation (``scan_shift.py`` with the scan shift bench) drives ``clk`` and ``hclk`` from one 40 ns clock, holds ``rst_n``, ``hresetn``, ``scan_en`` and ``test_mode`` high and every other input low, changes ``scan_in`` on the falling edge and samples ``scan_out`` 1 ns before the rising edge. It passed all 20 chains on the final netlists of r12 and r13, and all 4 partition chains in the release run. Capture is not covered (see the open items).
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and ``VSS!`` to ``VSS``. The kit's corners put ``VDD`` at 1.08 V (slow), 1.20 V (typical) and 1.32 V (fast). The SoC connects to the block's pins on the TopMetal2 straps.
+
+.. list-table:: Power grid, from the flow settings
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+     - direction
+   * - TopMetal2
+     - block pins, straps for the SoC to connect
+     - 4.0
+     - 100.8 for each net, ``VDD`` and ``VSS`` alternating 50.4 apart
+     - horizontal
+   * - TopMetal1
+     - straps, joined to each partition's TopMetal1 pins by TopMetal2
+     - 2.2
+     - 50.4 for each net
+     - vertical
+   * - Metal5
+     - stripes across the banks' supply pins
+     - 2.0
+     - 40.0
+     - horizontal
+   * - Metal1
+     - rails under the rows
+     - 0.44
+     - row pitch 3.78
+     - horizontal
+
+Each set of straps starts a quarter pitch from the core edge. From commit a2d7171 the flow also puts a via stack on every rail crossing that the grid leaves bare beside the banks (``PDN_RAIL_VIAS``).
+
+The placed database of the top build that followed edc4105 (not a recorded run) holds 22 TopMetal2 pin straps for each net, 4.0 um wide, running the width of the core from x 9.60 to 3,382.56 um. Their centres lie at y 32.76 + 100.8 n um for ``VSS`` and 83.16 + 100.8 n um for ``VDD`` (n from 0 to 21).
+
+TopMetal2 is the kit's top metal, so the SoC can reach these pins only on TopMetal2 itself, by carrying its straps onto them across the 9.60 um margin at the west and east edges. How the SoC's grid meets them is not yet defined.
+
+Sign-off solves the static drop at the typical corner in function mode, feeding each net at the block's TopMetal2 pins. The plan shares the budget as 1.5 % of the supply in the partition and 1.5 % at the top, because their drops add (plan, section "Timing and power budgets"). The block's own drop is therefore at most 3 % (36 mV at 1.2 V), and the SoC's drop to the pins comes on top of it.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - level
+     - run, commit
+     - drop
+     - limit
+     - state
+   * - top
+     - r12, 276c218
+     - 1.56 % on ``VDD``, worst at a diode in the middle gap
+     - 1.5 %
+     - fails
+   * - top
+     - r13, a2d7171
+     - ``VDD`` 0.17 % (2.1 mV), ``VSS`` not solved
+     - 1.5 %
+     - estimate, run stopped
+   * - partition
+     - r7, f1f67e5
+     - 0.17 %
+     - 1.5 %
+     - passes
+   * - block, top and partition added
+     - r12 and r7
+     - 1.73 %
+     - 3 %
+     - 
+
+Sign-off read 239.16 mW for the block in r12, which counts each partition at its own sign-off power (47.47 mW, run r7).
+
+Keep-outs and halos
+-------------------
+
+- Every bank and every partition has a 15 um halo (``FLOORPLAN_HALO``), and the rows are cut back by it.
+- The 29.76 um channel between the west and east partitions holds no cells.
+- West of the top column, cells may stand only in the channels inside each bank pair and in the west 120 um of the middle gap (``FLOORPLAN_PIN_ROOM``), which holds the west pins' buffers; the rest of the gap is blocked.
+- Signals use Metal2 to Metal5, and the grid uses Metal1, Metal5 over the banks, TopMetal1 and TopMetal2, so no layer is free over the block. No abstract of the top is written (see the timing views below), so the SoC must treat the whole outline as blocked on every layer up to TopMetal2, except at the pins.
+- The flow sets no keep-out outside the die. The banks stand 9.60 um inside the west edge, and the partitions stand at the core edge on the east, north and south sides.
+
+Timing views
+------------
+
+For the top, the flow writes the final database, the DEF, the netlist with and without supply pins, the GDS, and the extracted SPEF at nominal with one copy for each corner (capacitance scaled by 1.12 at slow, 1.0 at typical and 0.88 at fast). It writes no LEF abstract and no Liberty model of the top, since the abstract stage runs only for a hardened block and its obstruction step expects every pin on the south edge. For the partition, the abstract stage writes the LEF, a Liberty model at slow, typical and fast (each in a session of its own), the netlist, the three SPEFs and the SDC in function mode.
+
+Sign-off times the flat layout, with the partitions by their Liberty models, in both modes at three corners. The SRAMs' fast Liberty is the kit's at 1.32 V and -55 C, while the standard cells' is at -40 C. The flow's own sessions load only slow and fast.
+
+.. list-table:: Worst slack by mode and corner, sign-off, run r12
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ns)
+     - hold (ns)
+   * - func
+     - slow_1p08V_125C
+     - +0.326
+     - +0.004
+   * - func
+     - typ_1p20V_25C
+     - +1.887
+     - -0.019
+   * - func
+     - fast_1p32V_m40C
+     - +2.771
+     - -0.041
+   * - shift
+     - slow_1p08V_125C
+     - +7.149
+     - +0.005
+   * - shift
+     - typ_1p20V_25C
+     - +7.617
+     - -0.019
+   * - shift
+     - fast_1p32V_m40C
+     - +7.882
+     - -0.041
+
+The hold misses are inside the block, on load crossbar scan inputs, and appear in both modes. They are listed under the open items.
+
+Port constraints
+----------------
+
+The SoC must meet these budgets at the pins. Each is counted from the mean clock arrival at the block's registers, and the block takes the rest of the period.
+
+.. list-table:: Function mode
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - clock
+     - max (ns)
+     - min (ns)
+   * - ``pix_valid``, ``pix_data[15:0]``, ``pix_sol``, ``pix_sof``, ``pix_fid``
+     - in
+     - ``clk``
+     - 3.3
+     - 0.0
+   * - ``crn_valid``, ``crn_data[31:0]``
+     - in
+     - ``clk``
+     - 3.8
+     - 0.0
+   * - ``crn_ready``
+     - out
+     - ``clk``
+     - 3.8
+     - 0.0
+   * - ``res_valid``, ``res_data[63:0]``
+     - out
+     - ``clk``
+     - 4.5
+     - 0.0
+   * - ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     - ``hclk``
+     - 8.3
+     - 0.0
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - out
+     - ``hclk``
+     - 8.3
+     - 0.0
+   * - ``scan_in[18:0]`` / ``scan_out[18:0]``
+     - in / out
+     - ``clk``
+     - 1.0
+     - 0.0
+   * - ``scan_in[19]`` / ``scan_out[19]``
+     - in / out
+     - ``hclk``
+     - 1.0
+     - 0.0
+   * - ``rst_n``
+     - in
+     - none
+     - 8.333 from the pin to the synchronizer, clock latency ignored
+     - not checked
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 
+     - held at 0
+     - 
+
+.. list-table:: Shift mode (both clocks 40 ns, ``scan_en`` and ``test_mode`` held at 1)
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - clock
+     - max (ns)
+     - min (ns)
+   * - ``scan_in[18:0]`` / ``scan_out[18:0]``
+     - in / out
+     - ``clk``
+     - 10.0
+     - 0.0
+   * - ``scan_in[19]`` / ``scan_out[19]``
+     - in / out
+     - ``hclk``
+     - 10.0
+     - 0.0
+   * - ``rst_n``, ``pix_*``, ``crn_valid``, ``crn_data[31:0]``
+     - in
+     - ``clk``
+     - 10.0
+     - 0.0
+   * - ``crn_ready``, ``res_valid``, ``res_data[63:0]``
+     - out
+     - ``clk``
+     - 10.0
+     - 0.0
+   * - ``hresetn`` and the AHB inputs
+     - in
+     - ``hclk``
+     - 10.0
+     - 0.0
+   * - the AHB outputs
+     - out
+     - ``hclk``
+     - 10.0
+     - 0.0
+
+.. list-table:: Drivers, loads and margins, both modes
+   :header-rows: 1
+
+   * - setting
+     - value
+   * - driving cell on every input, clocks included
+     - ``sg13g2_buf_4`` (pin X)
+   * - load on every output
+     - 5 fF
+   * - fanout limit
+     - 8
+   * - derates, cells and nets
+     - 0.95 early, 1.05 late
+
+The driving cell stands for the repeater that the SoC puts at each input pin, and the 5 fF for the SoC's first buffer at each output. The wire beyond that buffer is inside the SoC's budget. A minimum of 0 ns means that the SoC must not change an input before the mean clock arrival inside the block, and that an output never changes before it.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+     - source
+   * - top hold
+     - r12 -0.041 ns at fast, 3 to 6 endpoints into load crossbar scan inputs. r13 -0.053 ns, one endpoint. A hold ECO that routes only the nets it touches is not written
+     - sign-off pending list, overview ("Closed and open")
+   * - top setup
+     - r12 +0.326 ns. r13 -2.32 ns at three corner-data ports, from hold delay cells set between the ports and their buffers. The flow now leaves port nets out of repair, and this has not been run
+     - sign-off pending list, run r13
+   * - slew and load at the ports
+     - r12 none. r13 up to 3.39 ns (limit 2.51) and 519 fF (limit 300) at the same three delay cells
+     - sign-off pending list
+   * - static IR drop at the top
+     - r12 1.56 % against 1.5 %. r13 solved ``VDD`` only (0.17 %, estimate)
+     - sign-off pending list, run r13
+   * - mutants at the top
+     - 24 of 30 caught against a bar of 26
+     - sign-off pending list
+   * - strict antenna deck
+     - three partition input gates above the ratio of 220 on r8's GDS, not run on r12, not checked by sign-off
+     - overview ("Closed and open"), run record of r9 to r12
+   * - DRC and LVS
+     - pass in r12, not run in r13
+     - run r13
+   * - partition ports against their budgets, flat timing
+     - r12 7 bits below budget, worst -0.064 ns at ``u_corr3`` ``ld_rsp_valid`` (fast). r13 8 bits, worst -0.061 ns
+     - overview ("Targets and results"), run r13
+   * - pin gap of 100 um
+     - committed at edc4105, not yet run. The west pin positions above come from it
+     - top floorplan script
+   * - abstract and Liberty model of the top
+     - not written by the flow
+     - abstract stage of the flow
+   * - scan capture and test patterns
+     - capture (``scan_en`` low, ``test_mode`` high) is not timed in any mode, and no test patterns or fault coverage exist
+     - both modes' SDC
+   * - clock insertion delay
+     - not recorded for r12
+     - run record of r9 to r12
+   * - supply connection to the SoC
+     - pins are on TopMetal2, the top metal, and stop at the core edge. The SoC's connection to them is not defined
+     - power grid settings
+   * - ``make signoff`` exit status
+     - exits 0 when sign-off ends SIGNOFF OPEN, so its verdict lines are its result
+     - overview ("Closed and open")
