@@ -157,7 +157,7 @@ MODEL_FILES := rtl/common/sde_pkg.sv model/sde_model_pkg.sv model/sde_scene_pkg.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CHECK_SDC := constraints/$(LEVEL)/func.sdc constraints/$(LEVEL)/shift.sdc
 
-.PHONY: model-check function check early xcheck ci signoff own-checks
+.PHONY: model-check function check early xcheck ci signoff own-checks flat-timing handoff top-views
 
 model-check:
 	@mkdir -p build/model
@@ -197,31 +197,85 @@ ci:
 # Both levels from their sources to GDS, sign-off at each, then our own
 # checks. Each level is made with none of the other's settings. The
 # partition's sign-off runs on 6 cores while the top is built. Every step
-# runs, and the target fails if any of them failed.
+# runs, and the target fails, naming the steps that failed, unless both
+# levels end SIGNOFF PASS and every own check passes. signoff exits 0 on
+# SIGNOFF OPEN, so each level's verdict line is read.
+# RUN names the run in the flat timing tables and the hand-off manifest.
+RUN ?=
+FLAT_TIMING = scripts/flat_timing.sh $(if $(RUN),--run '$(RUN)') build/flat
 LEVEL_MAKE = env -u MAKEFLAGS $(addprefix -u ,$(SETTINGS)) $(MAKE) --no-print-directory THREADS=$(THREADS)
 signoff:
 	@mkdir -p build/signoff
-	@status=0; \
-	$(LEVEL_MAKE) abstract LEVEL=sde_correlator || exit 1; \
+	@failed=(); \
+	$(LEVEL_MAKE) abstract LEVEL=sde_correlator || { echo "make signoff: FAIL  sde_correlator build"; exit 1; }; \
 	signoff run -j 6 signoff/sde_correlator.toml > build/signoff/sde_correlator.log 2>&1 & partition=$$!; \
-	$(LEVEL_MAKE) final LEVEL=priego_sde || status=1; \
-	wait $$partition || status=1; \
+	$(LEVEL_MAKE) final LEVEL=priego_sde || failed+=("priego_sde build"); \
+	wait $$partition; partition_status=$$?; \
 	tail -n 60 build/signoff/sde_correlator.log; \
-	signoff run signoff/priego_sde.toml || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	scripts/signoff_verdict.sh sde_correlator build/signoff/sde_correlator.log $$partition_status || failed+=("sde_correlator sign-off"); \
+	signoff run signoff/priego_sde.toml 2>&1 | tee build/signoff/priego_sde.log; \
+	scripts/signoff_verdict.sh priego_sde build/signoff/priego_sde.log $${PIPESTATUS[0]} || failed+=("priego_sde sign-off"); \
+	$(MAKE) --no-print-directory own-checks || failed+=("own checks"); \
+	if [ $${#failed[@]} -gt 0 ]; then \
+	  list=$$(printf ', %s' "$${failed[@]}"); echo "make signoff: FAIL  $${list:2}"; exit 1; \
+	fi; \
+	echo "make signoff: PASS  both levels signed off and every own check passed"
 
 own-checks:
-	@status=0; \
+	@failed=(); \
 	for level in sde_correlator priego_sde; do \
 	  CHECK_ODB=build/$$level/6_final.odb CHECK_SDC="constraints/$$level/func.sdc constraints/$$level/shift.sdc" \
-	    openroad -exit -no_init -threads 1 scripts/check_flow.tcl || status=1; \
+	    openroad -exit -no_init -threads 1 scripts/check_flow.tcl || failed+=("check_flow $$level"); \
 	  CHECK_ODB=build/$$level/6_final.odb CHECK_FLOORPLAN_ODB=build/$$level/2_1_floorplan.odb \
-	    openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
+	    openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || failed+=("check_floorplan $$level"); \
 	done; \
-	scripts/xcheck.sh || status=1; \
-	scripts/scan_shift.py sde_correlator build/sde_correlator/6_final.v || status=1; \
-	scripts/scan_shift.py priego_sde build/priego_sde/6_final.v build/sde_correlator/6_final.v || status=1; \
-	scripts/flat_timing.sh build/flat || status=1; \
-	exit $$status
+	scripts/xcheck.sh || failed+=(xcheck); \
+	scripts/scan_shift.py sde_correlator build/sde_correlator/6_final.v || failed+=("scan_shift sde_correlator"); \
+	scripts/scan_shift.py priego_sde build/priego_sde/6_final.v build/sde_correlator/6_final.v || failed+=("scan_shift priego_sde"); \
+	$(FLAT_TIMING) || failed+=(flat_timing); \
+	if [ $${#failed[@]} -gt 0 ]; then \
+	  list=$$(printf ', %s' "$${failed[@]}"); echo "own-checks: FAIL  $${list:2}"; exit 1; \
+	fi; \
+	echo "own-checks: PASS  every own check passed"
 
+# Flat timing alone, on the final databases of both levels.
+flat-timing:
+	$(FLAT_TIMING)
+
+# HAND-OFF
+# make handoff RUN=NAME fills build/handoff from the final databases: each
+# level's GDS, abstract, Liberty, netlist, SPEF and SDC, the partition's
+# sign-off configuration and budget tables, the flat timing tables of
+# build/flat and a manifest. It fails on any missing file, and on flat
+# timing tables that were made from other databases.
+HANDOFF := build/handoff
+# The plan holds the budget tables before and after their revision.
+BUDGETS_AFTER := doc/plan.rst
+HANDOFF_FILES = \
+  sde_correlator/sde_correlator.gds=build/sde_correlator/6_final.gds \
+  $(foreach level,sde_correlator priego_sde,$(level)/$(level).lef=build/$(level)/views/$(level).lef \
+    $(foreach corner,slow typ fast,$(level)/$(level)_$(corner).lib=build/$(level)/views/$(level)_$(corner).lib) \
+    $(foreach mode,func shift,$(level)/$(mode).sdc=constraints/$(level)/$(mode).sdc)) \
+  $(foreach corner,slow typ fast,sde_correlator/sde_correlator_$(corner).spef=build/sde_correlator/views/sde_correlator_$(corner).spef) \
+  sde_correlator/sde_correlator.v=build/sde_correlator/views/sde_correlator.v \
+  sde_correlator/sde_correlator_func_written.sdc=build/sde_correlator/views/sde_correlator.sdc \
+  $(foreach file,sde_correlator.toml sde_correlator.limits.toml,sde_correlator/signoff/$(file)=signoff/$(file)) \
+  sde_correlator/budgets_after.rst=$(BUDGETS_AFTER) \
+  priego_sde/priego_sde.gds=build/priego_sde/6_final.gds \
+  priego_sde/priego_sde.v=build/priego_sde/6_final.v \
+  $(foreach corner,slow typ fast,priego_sde/priego_sde_$(corner).spef=build/priego_sde/6_final_$(corner).spef) \
+  $(foreach file,ports.csv ports.rst summary.txt,flat_timing/$(file)=build/flat/$(file)) \
+  $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach report,setup hold crossing,\
+    flat_timing/$(mode)/$(corner)/$(report).rpt=build/flat/$(mode)/$(corner)/$(report).rpt)))
+handoff:
+	$(if $(RUN),,$(error make handoff needs RUN=NAME, the run that built the databases))
+	$(LEVEL_MAKE) abstract LEVEL=sde_correlator
+	$(LEVEL_MAKE) top-views LEVEL=priego_sde
+	scripts/handoff.sh --out $(HANDOFF) --run $(RUN) --budgets-before doc/plan.rst $(HANDOFF_FILES)
+
+# The top's own abstract and Liberty views, from its final database, one
+# session for each corner as for a block.
+top-views: final
+	$(if $(ABSTRACT_SOURCE),$(error $(LEVEL) is a hardened block, whose views come from make abstract))
+	$(call run_stage,views,flow/common.tcl scripts/top_views.tcl $(BUILD)/6_final.odb $(wildcard $(BUILD)/6_final_*.spef) $(SDC_FILES) $(KIT_FILES),,\
+	  for corner in slow typ fast; do CORNERS=$$corner $(OPENROAD) scripts/top_views.tcl || exit 1; done)

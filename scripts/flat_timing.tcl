@@ -1,4 +1,4 @@
-# Usage: scripts/flat_timing.sh [--no-spef] [--no-top-tree] [--partition-netlist FILE] [--partition-spef FILE] [--top-netlist FILE] [--top-spef FILE] OUT_DIR
+# Usage: scripts/flat_timing.sh [--no-spef] [--no-top-tree] [--run NAME] [--partition-netlist FILE] [--partition-spef FILE] [--partition-sdc FILE] [--top-netlist FILE] [--top-spef FILE] [--top-sdc FILE] OUT_DIR
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -8,6 +8,7 @@ proc setting {name default} {
 }
 
 set out [setting FLAT_OUT ""]
+set mode [setting FLAT_MODE ""]
 set corner [setting FLAT_CORNER ""]
 set no_spef [setting FLAT_NO_SPEF 0]
 set no_top_tree [setting FLAT_NO_TOP_TREE 0]
@@ -22,7 +23,7 @@ proc say {text} {
 }
 
 proc fail {text} {
-  say "FAIL  flat_timing [expr {$::corner eq "" ? "" : "$::corner: "}]$text"
+  say "FAIL  flat_timing [expr {$::corner eq "" ? "" : "$::mode $::corner: "}]$text"
   exit 1
 }
 
@@ -50,170 +51,279 @@ if {$out eq ""} {
 }
 file mkdir $out
 
+# INPUTS
+# MODE and CORNER in a path stand for the mode's and the corner's names.
+set modes {func shift}
+set corners {slow fast}
+set partition_module sde_correlator
+set top_module priego_sde
+set partition_netlist [setting FLAT_PARTITION_NETLIST build/$partition_module/6_final.v]
+set top_netlist [setting FLAT_TOP_NETLIST build/$top_module/6_final.v]
+set partition_spef [setting FLAT_PARTITION_SPEF build/$partition_module/6_final_CORNER.spef]
+set top_spef [setting FLAT_TOP_SPEF build/$top_module/6_final_CORNER.spef]
+set partition_sdc [setting FLAT_PARTITION_SDC constraints/$partition_module/MODE.sdc]
+set partition_written_sdc [setting FLAT_PARTITION_WRITTEN_SDC build/$partition_module/views/$partition_module.sdc]
+set top_sdc [setting FLAT_TOP_SDC constraints/$top_module/MODE.sdc]
+
 # DRIVER
-# Each corner runs in an sta session of its own, both at once on two threads
-# each, and this session merges their tables.
+# Each mode and corner runs in an sta session of its own, all four at once on
+# one thread each, and this session merges their tables.
 if {$corner eq ""} {
   set start [clock seconds]
-  file delete -force {*}[glob -nocomplain $out/*.tsv $out/summary.txt]
+  file delete -force {*}[glob -nocomplain $out/*.tsv $out/*.csv $out/*.rst $out/summary.txt $out/slow $out/fast]
   set runs {}
-  foreach corner {slow fast} {
-    file delete -force $out/$corner
-    file mkdir $out/$corner
-    set ::env(FLAT_CORNER) $corner
-    set command [list [info nameofexecutable] -no_splash -threads 2 -exit [file normalize [info script]]]
-    lappend runs $corner [open |[concat $command [list >& $out/$corner/run.log]] w]
+  foreach mode_name $modes {
+    file delete -force $out/$mode_name
+    foreach corner_name $corners {
+      file mkdir $out/$mode_name/$corner_name
+      set ::env(FLAT_MODE) $mode_name
+      set ::env(FLAT_CORNER) $corner_name
+      set command [list [info nameofexecutable] -no_splash -threads 1 -exit [file normalize [info script]]]
+      lappend runs "$mode_name $corner_name" [open |[concat $command [list >& $out/$mode_name/$corner_name/run.log]] w]
+    }
   }
-  set corner ""
-  unset ::env(FLAT_CORNER)
+  unset ::env(FLAT_MODE) ::env(FLAT_CORNER)
   set broken {}
   foreach {name pipe} $runs {
     if {![catch {close $pipe}]} continue
     set reason "stopped ($::errorCode)"
-    foreach line [read_table $out/$name/run.log] {
-      if {[regexp {FAIL  flat_timing \S+: (.*)$} $line -> text] || [regexp {^(Error.*)$} $line -> text]} {
+    foreach line [read_table $out/[join $name /]/run.log] {
+      if {[regexp {FAIL  flat_timing \S+ \S+: (.*)$} $line -> text] || [regexp {^(Error.*)$} $line -> text]} {
         set reason $text
       }
     }
     dict lappend broken $reason $name
   }
   if {[dict size $broken]} {
-    fail "[join [lmap {reason names} $broken {string cat [join $names {, }] ": " $reason}] {; }], logs in $out/CORNER/run.log"
+    fail "[join [lmap {reason names} $broken {string cat [join $names {, }] ": " $reason}] {; }], logs in $out/MODE/CORNER/run.log"
   }
 
   # MERGED TABLES
   foreach table {port_bits clock_groups sram_clock} {
     set lines {}
-    set counts {}
-    foreach name {slow fast} {
-      set rows [read_table $out/$name/$table.tsv]
-      if {[llength $rows] < 2} {
-        fail "$out/$name/$table.tsv has no rows"
+    foreach mode_name $modes {
+      set counts {}
+      foreach corner_name $corners {
+        set rows [read_table $out/$mode_name/$corner_name/$table.tsv]
+        if {[llength $rows] < 2} {
+          fail "$out/$mode_name/$corner_name/$table.tsv has no rows"
+        }
+        if {![llength $lines]} {
+          lappend lines [lindex $rows 0]
+        }
+        lappend lines {*}[lrange $rows 1 end]
+        lappend counts [llength $rows]
       }
-      if {![llength $lines]} {
-        lappend lines [lindex $rows 0]
+      if {[lindex $counts 0] != [lindex $counts 1]} {
+        fail "$table.tsv of $mode_name has [join $counts { and }] rows at slow and fast"
       }
-      lappend lines {*}[lrange $rows 1 end]
-      lappend counts [llength $rows]
-    }
-    if {[lindex $counts 0] != [lindex $counts 1]} {
-      fail "$table.tsv has [join $counts { and }] rows at slow and fast"
     }
     write_lines $out/$table.tsv $lines
     set merged($table) $lines
   }
 
-  foreach name {slow fast} {
-    foreach row [read_table $out/$name/figures.tsv] {
-      lassign [split $row \t] key value
-      dict set figures $name $key $value
-    }
-  }
   set numbers {setup_wns setup_tns setup_violations hold_wns hold_tns hold_violations
     cross_in_setup cross_out_setup cross_in_hold cross_out_hold unannotated}
-  foreach name {slow fast} {
-    foreach key $numbers {
-      if {![dict exists $figures $name $key] || ![string is double -strict [dict get $figures $name $key]]} {
-        fail "figure $key of the $name corner is missing or not a number"
+  foreach mode_name $modes {
+    foreach corner_name $corners {
+      set key "$mode_name $corner_name"
+      foreach row [read_table $out/$mode_name/$corner_name/figures.tsv] {
+        lassign [split $row \t] name value
+        dict set figures $key $name $value
+      }
+      foreach name $numbers {
+        if {![dict exists $figures $key $name] || ![string is double -strict [dict get $figures $key $name]]} {
+          fail "figure $name of $key is missing or not a number"
+        }
       }
     }
   }
 
-  # PORT TABLE BY BUS
+  # SOURCE LINE
+  # Names the run, the commit and every database read, with the start of
+  # its sha256, so that a table can be traced to what was timed.
+  set files [list $top_netlist $partition_netlist]
+  if {!$no_spef} {
+    foreach corner_name $corners {
+      lappend files [string map [list CORNER $corner_name] $top_spef] [string map [list CORNER $corner_name] $partition_spef]
+    }
+  }
+  set sources {}
+  foreach file $files {
+    if {[catch {exec sha256sum $file} sum]} {
+      fail "no checksum of $file: $sum"
+    }
+    lappend sources "$file [string range $sum 0 11]"
+  }
+  if {[catch {exec git rev-parse --short HEAD} commit]} {
+    set commit "no commit"
+  } elseif {[catch {exec git status --porcelain} changes] || $changes ne ""} {
+    append commit " with local changes"
+  }
+  set run [setting FLAT_RUN "unnamed"]
+  set source_line "Generated by scripts/flat_timing.tcl at [clock format $start -gmt 1 -format {%Y-%m-%d %H:%M UTC}], run $run, commit $commit, $basis, from [join $sources {, }]."
+
+  # PORT TABLE
+  # Every bit in every instance, mode, corner and check. Fields with a comma
+  # are quoted for the CSV.
   set header [split [lindex $merged(port_bits) 0] \t]
-  lassign [lmap field {context port corner side margin_ns verdict} {lsearch -exact $header $field}] \
-    context_column port_column corner_column side_column margin_column verdict_column
-  set buses {}
+  lassign [lmap field {context port direction mode corner check margin_ns verdict} {lsearch -exact $header $field}] \
+    context_column port_column direction_column mode_column corner_column check_column margin_column verdict_column
+  set lines [list "# $source_line" [join $header ,]]
   set worst {}
-  set misses 0
+  set misses {}
+  set buses {}
   foreach line [lrange $merged(port_bits) 1 end] {
     set row [split $line \t]
-    set bit [lindex $row $port_column]
+    lappend lines [join [lmap field $row {
+      if {[regexp {[,"]} $field]} { string cat \" [string map {\" \"\"} $field] \" } else { set field }
+    }] ,]
+    lassign [lmap column [list $context_column $port_column $direction_column $mode_column $corner_column $check_column $margin_column $verdict_column] {lindex $row $column}] \
+      context bit direction mode_name corner_name check margin verdict
+    if {$verdict in {miss unconstrained}} {
+      lappend misses "$context $bit $mode_name $corner_name $check $margin"
+    }
+    if {[string is double -strict $margin] && (![dict exists $worst $check] || $margin < [lindex [dict get $worst $check] 0])} {
+      dict set worst $check [list $margin "$context $bit $mode_name $corner_name"]
+    }
+
+    # Worst bit of each bus for the short table
+    if {$check eq "clock"} continue
     set bus [regsub {\[[0-9]+\]$} $bit {}]
-    set side [lindex $row $side_column]
-    set key [list [lindex $row $context_column] $bus [lindex $row $corner_column] $side]
-    set margin [lindex $row $margin_column]
-    if {[string is double -strict $margin]} {
-      if {$margin < 0} { incr misses }
-      if {![dict exists $worst $side] || $margin < [lindex [dict get $worst $side] 0]} {
-        dict set worst $side [list $margin $row]
-      }
-    }
-    set verdict [lindex $row $verdict_column]
+    set place [expr {$bus eq $bit ? $context : "$context [string range $bit [string length $bus] end]"}]
+    set key [list $mode_name $bus]
     if {![dict exists $buses $key]} {
-      dict set buses $key [list $row 1 [dict create $verdict 1]]
-      continue
+      dict set buses $key [dict create direction $direction bits {} misses 0]
     }
-    lassign [dict get $buses $key] kept width verdicts
-    set kept_margin [lindex $kept $margin_column]
-    if {[string is double -strict $margin] && (![string is double -strict $kept_margin] || $margin < $kept_margin)} {
-      set kept $row
+    set entry [dict get $buses $key]
+    if {$bit ni [dict get $entry bits]} {
+      dict lappend entry bits $bit
     }
-    dict incr verdicts $verdict
-    dict set buses $key [list $kept [incr width] $verdicts]
+    if {$verdict in {miss unconstrained}} {
+      dict incr entry misses
+    }
+    set cell "$corner_name $check"
+    if {$check eq "case"} {
+      dict set entry held "held at [lindex $row [lsearch -exact $header budget_ns]]"
+    } elseif {[string is double -strict $margin]} {
+      if {![dict exists $entry $cell] || $margin < [lindex [dict get $entry $cell] 0]} {
+        dict set entry $cell [list $margin $place]
+      }
+    } elseif {$verdict ne "reference" && ![dict exists $entry $cell]} {
+      dict set entry $cell [list $verdict ""]
+    }
+    dict set buses $key $entry
   }
-  set lines [list [join [linsert $header [expr {$port_column + 1}] bits] \t]]
-  dict for {key entry} $buses {
-    lassign $entry row width verdicts
-    set bit [lindex $row $port_column]
-    set name [expr {$width > 1 ? "[lindex $key 1]\[[expr {$width - 1}]:0\] (worst $bit)" : $bit}]
-    set row [lreplace $row $port_column $port_column $name]
-    if {[dict size $verdicts] > 1} {
-      set row [lreplace $row $verdict_column $verdict_column [join [lmap {verdict count} $verdicts {string cat $count " " $verdict}] ", "]]
+  write_lines $out/ports.csv $lines
+
+  set title "Partition ports in flat timing"
+  set lines [list $title [string repeat = [string length $title]] "" $source_line ""]
+  lappend lines "Each row gives the least margin of a port over its bits and the four instances, setup at the slow corner and hold at the fast one, with the bit and instance where it falls.\
+    An input is held against its input delay and an output against the time the partition was closed to.\
+    Misses count every check at both corners. Every bit is in ports.csv beside this table."
+  foreach mode_name $modes {
+    lappend lines "" ".. list-table:: [dict get {func "Function mode" shift "Shift mode"} $mode_name] ($mode_name), margins in ns" "   :header-rows: 1" ""
+    lappend lines "   * - port" "     - dir" "     - bits" "     - setup, slow" "     - hold, fast" "     - misses"
+    dict for {key entry} $buses {
+      lassign $key bus_mode bus
+      if {$bus_mode ne $mode_name} continue
+      set cells {}
+      foreach {corner_name check} {slow setup fast hold} {
+        if {[dict exists $entry held]} {
+          lappend cells [dict get $entry held]
+        } elseif {[dict exists $entry "$corner_name $check"]} {
+          lassign [dict get $entry "$corner_name $check"] margin place
+          lappend cells [expr {$place eq "" ? $margin : "$margin ($place)"}]
+        } else {
+          lappend cells -
+        }
+      }
+      set width [llength [dict get $entry bits]]
+      lappend lines "   * - ``$bus``" "     - [dict get {input in output out} [dict get $entry direction]]" "     - $width" \
+        "     - [lindex $cells 0]" "     - [lindex $cells 1]" "     - [dict get $entry misses]"
     }
-    lappend lines [join [linsert $row [expr {$port_column + 1}] $width] \t]
   }
-  write_lines $out/ports.tsv $lines
+  write_lines $out/ports.rst $lines
 
   # SUMMARY
   set lines {}
-  foreach {side name} {setup slow hold fast} {
-    set wns [dict get $figures $name ${side}_wns]
-    set tns [dict get $figures $name ${side}_tns]
-    set count [dict get $figures $name ${side}_violations]
-    lappend lines "$prefix$side at $name: worst slack $wns ns, total $tns ns, $count endpoints violated"
-    lappend lines "$prefix$side at $name across partition edges: into the partitions [dict get $figures $name cross_in_$side] ns, out of them [dict get $figures $name cross_out_$side] ns"
+  foreach key [dict keys $figures] {
+    foreach side {setup hold} {
+      set figure [dict get $figures $key]
+      lappend lines "$prefix$side at $key: worst slack [dict get $figure ${side}_wns] ns, total [dict get $figure ${side}_tns] ns,\
+        [dict get $figure ${side}_violations] endpoints violated, across partition edges [dict get $figure cross_in_$side] ns in and [dict get $figure cross_out_$side] ns out"
+    }
   }
   set spreads {}
   foreach line [lrange $merged(clock_groups) 1 end] {
-    set row [split $line \t]
-    lassign $row - name clock group kind count minimum mean maximum spread
+    lassign [split $line \t] - mode_name corner_name clock group kind count minimum mean maximum spread
     if {$group ne "all" || $kind ne "all"} continue
-    lappend lines "$prefix$clock at $name, $count sinks of both levels: insertion $minimum to $maximum ns, mean $mean, spread $spread ns"
-    lappend spreads "$clock $name $spread"
+    lappend lines "$prefix$clock at $mode_name $corner_name, $count sinks of both levels: insertion $minimum to $maximum ns, mean $mean, spread $spread ns"
+    if {$mode_name eq "func"} {
+      lappend spreads "$clock $corner_name $spread"
+    }
   }
-  set late {slow 0 fast 0}
-  set banks {slow 0 fast 0}
+  set late {}
+  set banks {}
   foreach line [lrange $merged(sram_clock) 1 end] {
-    lassign [split $line \t] - name level
+    set row [split $line \t]
+    lassign $row - mode_name corner_name level name
     if {$level ne "top"} continue
-    dict incr banks $name
-    if {[lindex [split $line \t] end] ne "met"} { dict incr late $name }
+    dict incr banks "$mode_name $corner_name"
+    if {[lindex $row end] ne "met"} {
+      dict lappend late "$mode_name $corner_name" $name
+    }
   }
-  set sram_text "banks clocked after their capture registers [dict get $late slow] of [dict get $banks slow] at slow, [dict get $late fast] of [dict get $banks fast] at fast"
+  set counts [lmap {key count} $banks {string cat [expr {[dict exists $late $key] ? [llength [dict get $late $key]] : 0}] " of $count at $key"}]
+  set sram_text "banks clocked after their capture registers [join $counts {, }]"
   lappend lines "$prefix$sram_text"
   set port_text "worst port margin"
-  foreach side {max min} {
-    if {![dict exists $worst $side]} {
-      fail "no port has a $side margin"
+  foreach check {setup hold} {
+    if {![dict exists $worst $check]} {
+      fail "no port has a $check margin"
     }
-    lassign [dict get $worst $side] margin row
-    append port_text " $side $margin ns ([lindex $row $context_column] [lindex $row $port_column] [lindex $row $corner_column])"
+    lassign [dict get $worst $check] margin place
+    append port_text " $check $margin ns ($place)"
   }
-  append port_text ", $misses bit rows below budget"
+  append port_text ", [llength $misses] bit rows below budget"
   lappend lines "$prefix$port_text"
-  set unannotated [expr {max([dict get $figures slow unannotated], [dict get $figures fast unannotated])}]
-  set elapsed [expr {[clock seconds] - $start}]
-  set summary [format "flat_timing: %s setup slow %s ns, hold fast %s ns, %s, clock spread %s, %s, unannotated nets %s, %d s, tables in %s" \
-    $basis [dict get $figures slow setup_wns] [dict get $figures fast hold_wns] $port_text \
-    [join $spreads {, }] $sram_text [expr {$no_spef ? "not checked" : $unannotated}] $elapsed $out]
+  set unannotated [tcl::mathfunc::max {*}[lmap key [dict keys $figures] {dict get $figures $key unannotated}]]
+  set slack_text [join [lmap mode_name $modes {string cat "$mode_name setup slow " [dict get $figures "$mode_name slow" setup_wns] \
+    " ns, hold fast " [dict get $figures "$mode_name fast" hold_wns] " ns"}] ", "]
+  set summary [format "flat_timing: %s %s, %s, clock spread %s, %s, unannotated nets %s, %d s, tables in %s" \
+    $basis $slack_text $port_text [join $spreads {, }] $sram_text [expr {$no_spef ? "not checked" : $unannotated}] \
+    [expr {[clock seconds] - $start}] $out]
   lappend lines $summary
+
+  # VERDICT
+  # Every mode and corner counts, hold at slow and setup at fast as well.
+  set problems {}
+  dict for {key figure} $figures {
+    foreach side {setup hold} {
+      if {[dict get $figure ${side}_wns] < 0} {
+        lappend problems "$side [dict get $figure ${side}_wns] ns at $key"
+      }
+    }
+  }
+  if {[llength $misses]} {
+    lappend problems "[llength $misses] port bit rows below budget, as [join [lrange $misses 0 2] {; }]"
+  }
+  dict for {key names} $late {
+    lappend problems "[llength $names] banks clocked after their capture registers at $key, as [lindex $names 0]"
+  }
+  if {[llength $problems]} {
+    lappend lines "${prefix}FAIL  flat_timing: [join $problems {, }], ports in $out/ports.csv"
+  }
   write_lines $out/summary.txt $lines
   puts $summary
+  if {[llength $problems]} {
+    say "FAIL  flat_timing: [join $problems {, }], ports in $out/ports.csv"
+    exit 1
+  }
   exit 0
 }
 
-# CORNER RUN
+# SESSION OF ONE MODE AND CORNER
 proc report_file {name body {lines {}}} {
   sta::redirect_string_begin
   set failed [catch {uplevel 1 $body} message]
@@ -224,7 +334,7 @@ proc report_file {name body {lines {}}} {
   foreach line [split $text \n] {
     lappend lines "$::prefix$line"
   }
-  write_lines $::out/$::corner/$name $lines
+  write_lines $::out/$::mode/$::corner/$name $lines
   return $text
 }
 
@@ -343,21 +453,121 @@ proc spef_design {file} {
 }
 
 set start [clock seconds]
-file mkdir $out/$corner
-
-# INPUTS
-set partition_module sde_correlator
-set top_module priego_sde
-set partition_netlist [setting FLAT_PARTITION_NETLIST build/$partition_module/6_final.v]
-set top_netlist [setting FLAT_TOP_NETLIST build/$top_module/6_final.v]
-# Each corner has its own SPEF; CORNER in a given path stands for its name.
-set partition_spef [string map [list CORNER $corner] [setting FLAT_PARTITION_SPEF build/$partition_module/6_final_CORNER.spef]]
-set top_spef [string map [list CORNER $corner] [setting FLAT_TOP_SPEF build/$top_module/6_final_CORNER.spef]]
-set partition_sdc [setting FLAT_PARTITION_SDC constraints/$partition_module/func.sdc]
-set top_sdc [setting FLAT_TOP_SDC constraints/$top_module/func.sdc]
+set here $out/$mode/$corner
+file mkdir $here
+set names [list MODE $mode CORNER $corner]
+foreach name {partition_spef top_spef partition_sdc top_sdc} {
+  set $name [string map $names [set $name]]
+}
 foreach name {FLOW_HOME PDK_ROOT} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
+  }
+}
+
+# PARTITION BUDGETS
+# The budgets are read from the partition's SDC in an interpreter of their
+# own, so that a revised budget needs no change here.
+set reader [interp create -safe]
+$reader eval {
+  set budgets {}
+  proc unknown {args} { return "" }
+  proc source {args} { return "" }
+  proc get_ports {args} { return [lindex $args end] }
+  proc get_clocks {args} { return [lindex $args end] }
+  proc at_mean_arrival {clock} { return [list -clock $clock] }
+  proc create_clock {args} {
+    lappend ::budgets [list clock [dict get [lrange $args 0 end-1] -period] [lindex $args end]]
+  }
+  proc set_case_analysis {value ports} {
+    lappend ::budgets [list case $value $ports]
+  }
+  proc set_clock_uncertainty {args} {
+    set sides [lmap side {setup hold} {expr {"-$side" in $args ? $side : [continue]}}]
+    foreach side [expr {[llength $sides] ? $sides : {setup hold}}] {
+      lappend ::budgets [list uncertainty $side [lindex $args end-1] [lindex $args end]]
+    }
+  }
+  proc set_input_delay {args} { record input $args }
+  proc set_output_delay {args} { record output $args }
+  proc record {direction words} {
+    foreach side {max min} {
+      set index [lsearch -exact $words -$side]
+      if {$index >= 0} {
+        lappend ::budgets [list $direction $side [lindex $words $index+1] [lindex $words end]]
+      }
+    }
+  }
+}
+set channel [open $partition_sdc r]
+if {[catch {$reader eval [read $channel]} message]} {
+  fail "$partition_sdc could not be read for its budgets: $message"
+}
+close $channel
+set budget_lines [$reader eval {set budgets}]
+interp delete $reader
+
+proc budget_of {lines direction port {side ""}} {
+  set found ""
+  foreach line $lines {
+    lassign $line kind
+    if {$kind ne $direction || ($side ne "" && [lindex $line 1] ne $side)} continue
+    foreach pattern [lindex $line end] {
+      if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} {
+        set found [lindex $line end-1]
+      }
+    }
+  }
+  return $found
+}
+
+# The abstract writes the function-mode constraints that the routed
+# partition was timed with. Budgets that differ from them were not what the
+# partition was closed with, as after a revision that is not yet built, so
+# the run stops rather than hold the top against them.
+if {$mode eq "func"} {
+  if {![file readable $partition_written_sdc]} {
+    fail "missing file $partition_written_sdc, the constraints that the partition was closed with"
+  }
+  set channel [open $partition_written_sdc r]
+  set written [split [read $channel] \n]
+  close $channel
+  set differ {}
+  set count 0
+  foreach line $written {
+    if {![regexp {^set_(input|output)_delay\s+(-?[0-9.]+)\s(.*)\[get_ports \{([^\}]+)\}\]\s*$} $line -> direction value options port]} continue
+    incr count
+    foreach name $port {
+      foreach side {max min} {
+        if {[regexp -- {-(max|min)\M} $options -> only] && $only ne $side} continue
+        set budget [budget_of $budget_lines $direction $name $side]
+        if {$budget eq "" || abs($budget - $value) > 1e-4} {
+          lappend differ "$name $side [format %g $value] against [expr {$budget eq "" ? "none" : $budget}]"
+        }
+      }
+    }
+  }
+  if {!$count} {
+    fail "$partition_written_sdc has no port delays"
+  }
+  if {[llength $differ]} {
+    fail "the partition was closed with other budgets than $partition_sdc gives, [llength $differ] in all, as [join [lrange $differ 0 2] {, }] ($partition_written_sdc): rebuild it, or give the SDC that it was closed with"
+  }
+}
+
+set period ""
+foreach line $budget_lines {
+  if {[lindex $line 0] eq "clock"} {
+    set period [lindex $line 1]
+  }
+}
+if {![string is double -strict $period]} {
+  fail "no clock period in $partition_sdc"
+}
+foreach side {setup hold} {
+  set uncertainty($side) [budget_of $budget_lines uncertainty clk $side]
+  if {$uncertainty($side) eq ""} {
+    set uncertainty($side) 0.0
   }
 }
 
@@ -378,7 +588,7 @@ foreach file $files {
     fail "missing file $file"
   }
 }
-say "corner $corner: $partition_netlist, $top_netlist[expr {$no_spef ? ", no SPEF" : ", $partition_spef, $top_spef"}]"
+say "$mode at $corner: $partition_sdc, $top_sdc, $partition_netlist, $top_netlist[expr {$no_spef ? ", no SPEF" : ", $partition_spef, $top_spef"}]"
 
 foreach library $libraries {
   read_liberty $library
@@ -585,7 +795,7 @@ foreach instance $srams {
   lappend sink_pins {*}[pins_of $instance A_CLK]
 }
 set sinks {}
-set rows [list [join {basis corner clock level kind sink early_ns late_ns mid_ns} \t]]
+set rows [list [join {basis mode corner clock level kind sink early_ns late_ns mid_ns} \t]]
 foreach pin $sink_pins {
   set kind [expr {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]] ? "sram" : "register"}]
   dict for {clock times} [clock_arrivals $pin] {
@@ -593,15 +803,15 @@ foreach pin $sink_pins {
     set mid [expr {($early + $late) / 2}]
     set name [get_full_name $pin]
     dict set sinks $clock $name [list [level $pin] $kind $mid [get_full_name [$pin instance]]]
-    lappend rows [join [list $basis $corner $clock [level $pin] $kind $name [ns $early] [ns $late] [ns $mid]] \t]
+    lappend rows [join [list $basis $mode $corner $clock [level $pin] $kind $name [ns $early] [ns $late] [ns $mid]] \t]
   }
 }
-write_lines $out/$corner/clock_sinks.tsv $rows
+write_lines $here/clock_sinks.tsv $rows
 if {![dict exists $sinks clk]} {
   fail "no sink of clk has a propagated arrival"
 }
 
-set rows [list [join {basis corner clock level kind sinks min_ns mean_ns max_ns spread_ns} \t]]
+set rows [list [join {basis mode corner clock level kind sinks min_ns mean_ns max_ns spread_ns} \t]]
 set pairs {}
 dict for {clock members} $sinks {
   set groups {}
@@ -616,7 +826,7 @@ dict for {clock members} $sinks {
     set minimum [tcl::mathfunc::min {*}$times]
     set maximum [tcl::mathfunc::max {*}$times]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    lappend rows [join [list $basis $corner $clock {*}$key [llength $times] [ns $minimum] [ns $mean] [ns $maximum] [ns [expr {$maximum - $minimum}]]] \t]
+    lappend rows [join [list $basis $mode $corner $clock {*}$key [llength $times] [ns $minimum] [ns $mean] [ns $maximum] [ns [expr {$maximum - $minimum}]]] \t]
   }
   set ranked [lsort -real -index 1 [lmap {name entry} $members {list $name [lindex $entry 2]}]]
   lappend pairs "$prefix$clock at $corner, earliest sinks:"
@@ -629,78 +839,47 @@ dict for {clock members} $sinks {
   }
   say "$clock at $corner: [dict size $members] sinks, insertion [ns [lindex $ranked 0 1]] to [ns [lindex $ranked end 1]] ns, spread [ns [expr {[lindex $ranked end 1] - [lindex $ranked 0 1]}]] ns"
 }
-write_lines $out/$corner/clock_groups.tsv $rows
+write_lines $here/clock_groups.tsv $rows
 report_file clock_skew.rpt {
   report_clock_skew -setup -digits 3
   report_clock_skew -hold -digits 3
 } $pairs
 
-# PARTITION BUDGETS
-# The budgets are read from the partition's SDC in an interpreter of their
-# own, so that a revised budget needs no change here.
-set reader [interp create -safe]
-$reader eval {
-  set budgets {}
-  proc unknown {args} { return "" }
-  proc source {args} { return "" }
-  proc get_ports {args} { return [lindex $args end] }
-  proc get_clocks {args} { return [lindex $args end] }
-  proc at_mean_arrival {clock} { return [list -clock $clock] }
-  proc create_clock {args} {
-    lappend ::budgets [list clock [dict get [lrange $args 0 end-1] -period] [lindex $args end]]
-  }
-  proc set_case_analysis {value ports} {
-    lappend ::budgets [list case $value $ports]
-  }
-  proc set_input_delay {args} { record input $args }
-  proc set_output_delay {args} { record output $args }
-  proc record {direction words} {
-    foreach side {max min} {
-      set index [lsearch -exact $words -$side]
-      if {$index >= 0} {
-        lappend ::budgets [list $direction $side [lindex $words $index+1] [lindex $words end]]
+# Time the top requires at an output, from the partition's driver: its
+# arrival with the least slack of the top's loads on each edge.
+proc required {drivers loads side} {
+  set times {}
+  foreach driver $drivers {
+    foreach edge {rise fall} {
+      set time [get_property $driver arrival_${side}_$edge]
+      set slack ""
+      foreach load $loads {
+        set value [get_property $load slack_${side}_$edge]
+        if {[string is double -strict $value] && abs($value) < 1e6 && ($slack eq "" || $value < $slack)} {
+          set slack $value
+        }
+      }
+      if {[string is double -strict $time] && abs($time) < 1e6 && $slack ne ""} {
+        lappend times [expr {$side eq "max" ? $time + $slack : $time - $slack}]
       }
     }
   }
-}
-set channel [open $partition_sdc r]
-if {[catch {$reader eval [read $channel]} message]} {
-  fail "$partition_sdc could not be read for its budgets: $message"
-}
-close $channel
-set budget_lines [$reader eval {set budgets}]
-interp delete $reader
-
-proc budget_of {lines direction port {side ""}} {
-  set found ""
-  foreach line $lines {
-    lassign $line kind
-    if {$kind ne $direction || ($side ne "" && [lindex $line 1] ne $side)} continue
-    foreach pattern [lindex $line end] {
-      if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} {
-        set found [lindex $line end-1]
-      }
-    }
+  if {![llength $times]} {
+    return ""
   }
-  return $found
-}
-
-set period ""
-foreach line $budget_lines {
-  if {[lindex $line 0] eq "clock"} {
-    set period [lindex $line 1]
-  }
-}
-if {![string is double -strict $period]} {
-  fail "no clock period in $partition_sdc"
+  return [expr {$side eq "max" ? [tcl::mathfunc::min {*}$times] : [tcl::mathfunc::max {*}$times]}]
 }
 
 # PORT TABLE
 # The pin itself has no timing node. An input is measured at its nearest
 # load inside, the one reached first, and an output at the partition's own
 # driver, both from the mean clock arrival at that partition's registers.
-# An output's budget is the period less its output delay.
-set rows [list [join {basis context port direction corner side figure_ns budget_ns margin_ns verdict slack_after_pin_ns measured_at} \t]]
+# An input's arrival is held against its input delay. An output's required
+# time is held against the period less its output delay and the partition's
+# clock uncertainty for setup, and against the uncertainty less the output
+# delay for hold, because the partition closed its outputs with that
+# uncertainty and the flat path charges it again.
+set rows [list [join {basis context port direction mode corner check flat_ns budget_ns margin_ns verdict flat_slack_ns measured_at} \t]]
 dict for {context instance} $contexts {
   set times {}
   dict for {name entry} [dict get $sinks clk] {
@@ -735,70 +914,79 @@ dict for {context instance} $contexts {
     set inside_loads [lmap other $inside {expr {[$other is_load] ? $other : [continue]}}]
     set inside_drivers [lmap other $inside {expr {[$other is_driver] ? $other : [continue]}}]
     set outside_loads [lmap other $outside {expr {[$other is_load] ? $other : [continue]}}]
+    set row [list $basis $context $port $direction $mode $corner]
 
     if {[budget_of $budget_lines clock $port] ne ""} {
-      lappend rows [join [list $basis $context $port $direction $corner mean [format %.3f $mean] - - reference - "[llength $times] registers"] \t]
+      lappend rows [join [concat $row [list clock [format %.3f $mean] - - reference - "[llength $times] registers"]] \t]
       continue
     }
 
     set case [budget_of $budget_lines case $port]
     if {$case ne ""} {
       set values [lsort -unique [lmap other $inside_loads {sta::pin_sim_logic_value $other}]]
-      set verdict [expr {$values eq $case ? "met" : "MISSED"}]
+      set verdict [expr {$values eq $case ? "pass" : "miss"}]
       if {![llength $values]} { set verdict open }
-      lappend rows [join [list $basis $context $port $direction $corner case [join $values /] "held at $case" - $verdict - "inside loads [llength $inside_loads]"] \t]
+      lappend rows [join [concat $row case [list [join $values /] $case - $verdict - "inside loads [llength $inside_loads]"]] \t]
       continue
     }
 
-    foreach side {max min} {
+    foreach {side check} {max setup min hold} {
       set delay [budget_of $budget_lines $direction $port $side]
       if {$delay eq ""} {
         fail "$partition_sdc gives $port no $side $direction budget"
       }
+      set figure ""
+      set measured -
       if {$direction eq "input"} {
         set points $inside_loads
         set after $inside_loads
         set budget $delay
+        foreach point $points {
+          set time [arrival $point $side]
+          if {$time ne "" && ($figure eq "" || $time < $figure)} {
+            set figure $time
+            set measured [get_full_name $point]
+          }
+        }
       } else {
-        set points $inside_drivers
+        set points [expr {[llength $outside_loads] ? $inside_drivers : {}}]
         set after $outside_loads
-        set budget [expr {$side eq "max" ? $period - $delay : 0.0 - $delay}]
-      }
-      set figure ""
-      set measured "-"
-      foreach point $points {
-        set time [arrival $point $side]
-        if {$time ne "" && ($figure eq "" || $time < $figure)} {
-          set figure $time
-          set measured [get_full_name $point]
+        set budget [expr {$side eq "max" ? $period - $delay - $uncertainty(setup) : $uncertainty(hold) - $delay}]
+        if {[llength $points]} {
+          set figure [required $points $outside_loads $side]
+          set measured [join [lmap point $points {get_full_name $point}] " "]
         }
       }
+      set flat_slack [slack $after $side]
       if {![llength $points]} {
         set figure_text -
         set margin -
         set verdict open
       } elseif {$figure eq ""} {
         set values [lsort -unique [lmap point $points {sta::pin_sim_logic_value $point}]]
-        if {$values ni {0 1}} {
+        if {$values in {0 1}} {
+          set verdict "constant $values"
+        } elseif {$direction eq "output" && $flat_slack eq "unconstrained"} {
+          set verdict unconstrained
+        } else {
           fail "$context/$port has no $side arrival at [get_full_name [lindex $points 0]]"
         }
         set figure_text -
         set margin -
-        set verdict "constant $values"
       } else {
         set figure [expr {$figure - $mean}]
-        set margin [expr {$side eq "max" ? $budget - $figure : $figure - $budget}]
-        set verdict [expr {$margin >= 0 ? "met" : "MISSED"}]
+        set margin [expr {($direction eq "input") == ($side eq "max") ? $budget - $figure : $figure - $budget}]
+        set verdict [expr {$margin >= 0 ? "pass" : "miss"}]
         set figure_text [format %.3f $figure]
         set margin [format %.3f $margin]
       }
-      lappend rows [join [list $basis $context $port $direction $corner $side $figure_text [format %.3f $budget] $margin $verdict [slack $after $side] $measured] \t]
+      lappend rows [join [concat $row [list $check $figure_text [format %.3f $budget] $margin $verdict $flat_slack $measured]] \t]
     }
   }
   $pins finish
   say "$context at $corner: mean register clock arrival [format %.3f $mean] ns"
 }
-write_lines $out/$corner/port_bits.tsv $rows
+write_lines $here/port_bits.tsv $rows
 
 # BAND-BUFFER CLOCKS
 # An SRAM's capture registers are the first registers on its A_DOUT fanout,
@@ -810,7 +998,7 @@ dict for {name entry} [dict get $sinks clk] {
     dict set registers $owner $mid
   }
 }
-set rows [list [join {basis corner level sram clock_ns captures capture_min_ns capture_max_ns lead_ns verdict} \t]]
+set rows [list [join {basis mode corner level sram clock_ns captures capture_min_ns capture_max_ns lead_ns verdict} \t]]
 set banks 0
 foreach instance $srams {
   set name [get_full_name $instance]
@@ -857,14 +1045,14 @@ foreach instance $srams {
   if {[level $clock_pin] eq "top"} {
     incr banks
   }
-  lappend rows [join [list $basis $corner [level $clock_pin] $name [ns $sram_clock] [dict size $captures] [ns $earliest] [ns [tcl::mathfunc::max {*}$times]] [ns $lead] $verdict] \t]
+  lappend rows [join [list $basis $mode $corner [level $clock_pin] $name [ns $sram_clock] [dict size $captures] [ns $earliest] [ns [tcl::mathfunc::max {*}$times]] [ns $lead] $verdict] \t]
 }
 if {!$banks} {
   fail "no SRAM at the top level"
 }
-write_lines $out/$corner/sram_clock.tsv $rows
+write_lines $here/sram_clock.tsv $rows
 
 # FIGURES
 dict set figures unannotated $unannotated
-write_lines $out/$corner/figures.tsv [lmap {key value} $figures {string cat $key \t $value}]
-say "corner $corner done in [expr {[clock seconds] - $start}] s"
+write_lines $here/figures.tsv [lmap {key value} $figures {string cat $key \t $value}]
+say "$mode at $corner done in [expr {[clock seconds] - $start}] s"

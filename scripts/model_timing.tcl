@@ -1,0 +1,120 @@
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc fail {text} {
+  puts "FAIL  model_timing $::corner: $text"
+  exit 1
+}
+
+set corner [setting MODEL_CORNER ""]
+set out [setting MODEL_OUT ""]
+set no_spef [setting MODEL_NO_SPEF 0]
+set no_top_tree [setting MODEL_NO_TOP_TREE 0]
+set partition_module sde_correlator
+set top_module priego_sde
+set names [list CORNER $corner]
+set top_netlist [setting MODEL_TOP_NETLIST build/$top_module/6_final.v]
+set top_spef [string map $names [setting MODEL_TOP_SPEF build/$top_module/6_final_CORNER.spef]]
+set top_sdc [setting MODEL_TOP_SDC constraints/$top_module/func.sdc]
+set model [string map $names [setting MODEL_LIBERTY build/$partition_module/views/${partition_module}_CORNER.lib]]
+if {$corner ni {slow fast} || $out eq ""} {
+  fail "MODEL_CORNER (slow or fast) and MODEL_OUT must be set"
+}
+
+# LIBRARIES
+set conditions [dict get {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
+set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[lindex $conditions 0].lib]
+foreach name {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+  lappend libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${name}_[lindex $conditions 1].lib
+}
+lappend libraries $model
+set files [list {*}$libraries $top_netlist $top_sdc]
+if {!$no_spef} {
+  lappend files $top_spef
+}
+foreach file $files {
+  if {![file readable $file]} {
+    fail "missing file $file"
+  }
+}
+foreach library $libraries {
+  read_liberty $library
+}
+
+# NETLIST AND PARASITICS
+read_verilog $top_netlist
+if {![link_design $top_module]} {
+  fail "$top_module does not link"
+}
+set contexts {}
+set unlinked {}
+set instances [sta::leaf_instance_iterator]
+while {[$instances has_next]} {
+  set instance [$instances next]
+  set cell [$instance liberty_cell]
+  if {$cell eq "NULL"} {
+    lappend unlinked [get_full_name $instance]
+  } elseif {[get_name $cell] eq $partition_module} {
+    dict set contexts [get_full_name $instance] $instance
+  }
+}
+$instances finish
+if {[llength $unlinked]} {
+  fail "[llength $unlinked] unlinked instances, as [join [lrange $unlinked 0 4] {, }]"
+}
+if {![dict size $contexts]} {
+  fail "no instance of $partition_module is timed by its Liberty model"
+}
+if {!$no_spef && ![read_spef $top_spef]} {
+  fail "$top_spef was not read"
+}
+
+# CONSTRAINTS
+# As in flat timing: propagated clocks, and without a top tree the clock
+# ports are left undriven.
+set ::clock_tree_built 1
+if {$no_top_tree} {
+  rename set_driving_cell sdc_driving_cell
+  proc set_driving_cell {args} {
+    set sources {}
+    foreach clock [all_clocks] {
+      lappend sources {*}[lmap pin [$clock sources] {get_full_name $pin}]
+    }
+    set ports [lmap port [lindex $args end] {expr {[get_full_name $port] in $sources ? [continue] : $port}}]
+    sdc_driving_cell {*}[lrange $args 0 end-1] $ports
+  }
+}
+read_sdc $top_sdc
+if {$no_top_tree} {
+  rename set_driving_cell {}
+  rename sdc_driving_cell set_driving_cell
+}
+set_propagated_clock [all_clocks]
+
+# PIN SLACK
+set rows [list [join {context port direction corner check model_slack_ns} \t]]
+dict for {context instance} $contexts {
+  set pins [$instance pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    set direction [get_property $pin direction]
+    if {$direction ni {input output}} continue
+    foreach {side check} {max setup min hold} {
+      set value [get_property $pin slack_$side]
+      set slack unconstrained
+      if {[string is double -strict $value] && abs($value) < 1e6} {
+        set slack [format %.3f $value]
+      }
+      lappend rows [join [list $context [$pin port_name] $direction $corner $check $slack] \t]
+    }
+  }
+  $pins finish
+}
+set channel [open $out/model_$corner.tsv w]
+puts $channel [join $rows \n]
+close $channel
+puts "model_timing $corner: [expr {[llength $rows] - 1}] pin slacks of [dict size $contexts] instances"
