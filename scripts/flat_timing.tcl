@@ -1044,6 +1044,13 @@ foreach instance $srams {
   set verdict [expr {$lead >= 0 ? "met" : "LATE"}]
   if {[level $clock_pin] eq "top"} {
     incr banks
+  } else {
+    # A partition's own tree may clock its stores after their capture
+    # registers, as in run r7; its sign-off times those read paths with that
+    # skew. The lead rule is the band buffer's, so here the read paths'
+    # setup slack decides.
+    set read_slack [tcl::mathfunc::min {*}[lmap pin [pins_of $instance A_DOUT*] {get_property $pin slack_max}]]
+    set verdict [format "%s, read paths %+.3f ns" [expr {$read_slack >= 0 ? "met" : "MISSED"}] $read_slack]
   }
   lappend rows [join [list $basis $mode $corner [level $clock_pin] $name [ns $sram_clock] [dict size $captures] [ns $earliest] [ns [tcl::mathfunc::max {*}$times]] [ns $lead] $verdict] \t]
 }

@@ -1,0 +1,42 @@
+Run r14: room at the west pins, an ECO that keeps the router's wires, revised partition budgets
+=============================================================================================
+
+Run r14 is the top built from 1671bc5 through detailed routing (8 threads), with the partition rebuilt from its sources first (byte for byte as in r7). Its ECO and final stages ran from 2aa2167. Three changes over r13:
+
+- The gap between the middle bank pairs, where the 56 west pins stand, is 100 um instead of 35 um, and only its west 120 um is open to cells (``FLOORPLAN_PIN_GAP``, ``FLOORPLAN_PIN_ROOM``). In r13 the gap's one free row was full of port buffers, so legalization set the ECO's delay cells 800 um away in the column. A first try opened the whole gap, with a placement blockage of 40 % density over it: the detailed placer treats such a blockage as hard, and the port buffers went to the bank channels (y 861 and 1,383 um instead of about 1,100). A second try opened the whole gap without a blockage: legalization after the tree moved 1,072 column cells into it, up to 780 um from their neighbours, and the tree's setup read -1.507 ns (TNS -113.6 ns) against r13's -0.984 ns. With the rest of the gap blocked, the gap holds the 55 port buffers at their pins and nothing else.
+- The port nets are left out of repair (FLW-0045, first written after r13).
+- The ECO no longer routes every net again. A diagnostic on the partition's routed database found the cause of DRT-1010: the ECO extracted the database in the session that it then edited, and OpenRCX rewrites the wires it extracts. With ``extract_parasitics`` in the session, the router rejected its own wires at once::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(148.8, 0.84) end=(148.32, 1.26), layer Metal2 on net ld_req_addr[3]
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(342.045, 122.43) end=(342.24, 123.06), layer Metal3 on net net211
+
+  With the extraction in a session of its own (``flow/extract.tcl``), one hold buffer and its 6 nets routed clean in 403 s at 4 threads, and 18,356 touched nets read back without an error. The ECO now runs in two rounds, each on a checkpoint extracted in its own session: the first repairs as before and routes the touched nets again, the second repairs hold alone on the new routes and gives a delay cell to any endpoint that repair leaves under the margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r14
+     - r13
+   * - clock tree: setup, TNS / hold (ns, estimated)
+     - -0.558, -5.20 / +0.030
+     - -0.984, -5.49 / n.a.
+   * - global route: setup, TNS / hold (ns, estimated); overflow; time
+     - -0.141, -0.45 / +0.058; none; 225 s
+     - -0.523, -0.55 / +0.057; none; 328 s
+   * - detailed route: violations; antenna rounds; time
+     - 0; 2; 5,089 s
+     - 0; n.a.; 1,943 s
+   * - extracted before the ECO: setup / hold (ns)
+     - +0.088 / -0.209 (292 endpoints)
+     - -0.037 / -0.043
+
+The detailed route took 2.6 times as long as r13's. Its last violations sat at the west edge of the column just south of the pin gap (x 800 to 850 um, y 950 to 1,000 um), where the global route's congestion map is over 90 % on the lower layers (``runs/priego_sde_grt_congestion_r14.png``).
+
+ECO, first attempt. The extracted hold pass inserted no buffer: it resized one cell and left -0.066 ns at ``u_load_xbar/return_data[81]_reg/SCD`` (RSZ-0064). That endpoint is a scan input whose launch register, ``u_res_merge/west_data[47]_reg``, is clocked 0.40 ns before it at fast (1.592 ns against 1.994 ns), with nothing between Q and SCD. The passes on estimates then buffered 184 long wires and 354 nets for slew and load, resized 3 cells for setup and inserted 81 hold buffers. Only the 3,078 touched nets lost their wires, all of them in the crowded corner above: the router started from 26,272 violations and still had 6,460 after five iterations and 70 minutes, two cores busy. The run was stopped there. The ECO now routes every net again when more than ``ECO_REROUTE_ALL`` (500) nets are touched, and the second round gives each hold endpoint left by repair a delay cell before its pin (FLW-0050), where setup at slow allows.
+
+Partition budgets. Flat timing of the extracted route, before the ECO, in all four contexts (``scripts/flat_timing.sh``), gave the figures behind the revision in ``doc/plan.rst``: inputs reach the partition pins up to 0.145 ns before the partition's mean clock (u_corr3 ``ld_rsp_valid``, slow), so the input hold budget is now -0.25 ns. The same tables show the clock spread: 1.793 ns at slow over both levels' registers, with u_corr1's registers 0.61 ns ahead of the other instances' (means 3.391 ns against 4.004 to 4.100 ns) and 0.73 ns ahead of the top's (4.124 ns). The tree builder reaches u_corr1's pin early on the global routes already (1.74 ns against 2.27 to 2.39 ns), while the placement estimates that the tree is built on show the four pins within 0.17 ns of each other. The flow now delays each partition's clock pin to the top registers' mean less the insertion delay of the partition's view, on estimates after the tree and again on the first global routes (FLW-0037); on r14's tree it would add 10 buffers. That change is not run yet.
+
+Flat timing lists the partitions' stores as clocked 0.27 ns after their capture registers (``sram_clock`` rows, LATE), while the partition passes sign-off. Both are right about the timing: the partition's own tree clocks its two stores 0.27 ns after the registers that take their read data, in r7 and in every context alike, and the partition's sign-off times those read paths with that skew and finds them met. The rule that a bank must lead its capture registers is the top's, made for the band buffer's banks whose read paths had no slack for a late clock (run r7); flat timing applied it to every SRAM. Its verdict for a partition's stores is now taken from the read paths' slack.
+
+A first revision set both hold budgets to -0.25 ns. The partition's tree then added 380 hold buffers, and its global route after repair ended with congestion (GRT-0116). With the input budget alone the tree added 311 hold buffers and the global route 129, and it routed with no overflow; the ECO buffered 75 long wires and routed 317 touched nets again in 583 s, and its second round found setup +0.367 ns and hold +0.027 ns with no repair.
