@@ -40,3 +40,28 @@ Partition budgets. Flat timing of the extracted route, before the ECO, in all fo
 Flat timing lists the partitions' stores as clocked 0.27 ns after their capture registers (``sram_clock`` rows, LATE), while the partition passes sign-off. Both are right about the timing: the partition's own tree clocks its two stores 0.27 ns after the registers that take their read data, in r7 and in every context alike, and the partition's sign-off times those read paths with that skew and finds them met. The rule that a bank must lead its capture registers is the top's, made for the band buffer's banks whose read paths had no slack for a late clock (run r7); flat timing applied it to every SRAM. Its verdict for a partition's stores is now taken from the read paths' slack.
 
 A first revision set both hold budgets to -0.25 ns. The partition's tree then added 380 hold buffers, and its global route after repair ended with congestion (GRT-0116). With the input budget alone the tree added 311 hold buffers and the global route 129, and it routed with no overflow; the ECO buffered 75 long wires and routed 317 touched nets again in 583 s, and its second round found setup +0.367 ns and hold +0.027 ns with no repair.
+
+Run r15 is the partition on the revised budgets, built from its sources in a clean clone of 90355aa (8 threads) and judged by a whole sign-off run (``signoff run -j 6 --record``). The clone has no lock to compare, so ``lock`` reads N/A there; ``signoff lock`` passes in the project. Its worst paths are in ``sde_correlator_signoff_paths.txt`` (written by ``scripts/path_excerpt.py``)::
+
+  SIGNOFF PASS sde_correlator: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+  figures: setup_slack_ns=0.55947 hold_slack_ns=0.026755 cell_area_um2=6.1119e+05 power_mw=47.549 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r15
+     - r7
+   * - sign-off setup at slow / hold at fast (ns)
+     - +0.559 / +0.027
+     - +0.514 / +0.007
+   * - cell area (um2); power (mW); IR drop
+     - 611,190; 47.55; 0.171 %
+     - 606,935; 47.47; 0.17 %
+   * - DRC, LVS
+     - pass, pass
+     - pass, pass
+
+The top has not been built on r15's views yet, so its flat timing against the revised budgets is still to come.
+
+ECO, second attempt. With the 500-net threshold the first round routed every net again. Its detailed route started from 23,753 violations, against 14,679 in the route stage, and came down more slowly (7,825 after four iterations and 75 minutes, against 1,535). It had not ended when this record was written, and its second round, the final stage and the sign-off run did not run on r14. DRC has therefore still not run on a database with the added rail via stacks, and IR drop has still not been solved for VSS with them.
