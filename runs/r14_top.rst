@@ -41,7 +41,7 @@ Flat timing lists the partitions' stores as clocked 0.27 ns after their capture 
 
 A first revision set both hold budgets to -0.25 ns. The partition's tree then added 380 hold buffers, and its global route after repair ended with congestion (GRT-0116). With the input budget alone the tree added 311 hold buffers and the global route 129, and it routed with no overflow; the ECO buffered 75 long wires and routed 317 touched nets again in 583 s, and its second round found setup +0.367 ns and hold +0.027 ns with no repair.
 
-Run r15 is the partition on the revised budgets, built from its sources in a clean clone of 90355aa (8 threads) and judged by a whole sign-off run (``signoff run -j 6 --record``). The clone has no lock to compare, so ``lock`` reads N/A there; ``signoff lock`` passes in the project. Its worst paths are in ``sde_correlator_signoff_paths.txt`` (written by ``scripts/path_excerpt.py``)::
+Run r15 is the partition on the revised budgets, built from its sources in a clean clone of 90355aa (8 threads) and judged by a whole sign-off run (``signoff run -j 6 --record``). The clone has no lock to compare, so ``lock`` reads N/A there; ``signoff lock`` passes in the project. Its figures are below; its worst paths were replaced by r16's::
 
   SIGNOFF PASS sde_correlator: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
   figures: setup_slack_ns=0.55947 hold_slack_ns=0.026755 cell_area_um2=6.1119e+05 power_mw=47.549 ...
@@ -65,3 +65,10 @@ Run r15 is the partition on the revised budgets, built from its sources in a cle
 The top has not been built on r15's views yet, so its flat timing against the revised budgets is still to come.
 
 ECO, second attempt. With the 500-net threshold the first round routed every net again. Its detailed route started from 23,753 violations, against 14,679 in the route stage, and came down more slowly (7,825 after four iterations and 75 minutes, against 1,535). It had not ended when this record was written, and its second round, the final stage and the sign-off run did not run on r14. DRC has therefore still not run on a database with the added rail via stacks, and IR drop has still not been solved for VSS with them.
+
+Run r16 is the partition again, from e994238, in the same clone: the input pins on the south edge now get their antenna diodes fixed in the first or second row under the pin, so that each protects the gates from the pin's own metal. Before, legalized among the cells at the pins, 28 of the 70 diodes on Metal2 pins were joined to their gates only through a higher metal, which the kit notes' stricter antenna deck does not count; with stubs standing for the top's wires on a copy of the partition's GDS, that deck found 54 gates over a ratio of 220, and none with the change. Its ECO needed no repair (setup +0.464 ns, hold +0.020 ns extracted). The whole sign-off run (``signoff run -j 6 --record``) ended::
+
+  SIGNOFF PASS sde_correlator: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+  figures: setup_slack_ns=0.45291 hold_slack_ns=0.019502 cell_area_um2=6.089e+05 power_mw=47.49 ...
+
+Its IR drop is 0.171 % and DRC and LVS pass. ``scripts/strict_antenna.sh`` on its GDS alone (370 s): no gate over 220. That run sees only the partition's own wires; the stricter deck has not run on a top GDS built on these views. The worst paths of r16's sign-off are in ``sde_correlator_signoff_paths.txt`` (written by ``scripts/path_excerpt.py``).

@@ -17,9 +17,9 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 | latency less 4,160 / lanes | at most 380 | 852 - 520 = 332 | bench `workload`, be3b836 |
 | latency, one value for every corner | fixed | 852 cycles | bench, every run, be3b836 |
 | line and branch coverage | 90 % | partition 99.7 / 99.0 %, top 99.8 / 98.5 % | signoff coverage, r7 |
-| partition sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the revised port budgets (r7 before them) | signoff, r15, 90355aa |
-| partition setup, slow / hold, fast, at sign-off | at least 0 | +0.559 / +0.027 ns (r7: +0.514 / +0.007 ns) | signoff, r15, 90355aa |
-| partition IR drop, power | 1.5 % | 0.17 %, 47.55 mW | signoff, r15, 90355aa |
+| partition sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the revised port budgets with the antenna diodes under its pins (r15 without them, r7 before the revision) | signoff, r16, e994238 |
+| partition setup, slow / hold, fast, at sign-off | at least 0 | +0.453 / +0.020 ns (r15: +0.559 / +0.027 ns; r7: +0.514 / +0.007 ns) | signoff, r16, e994238 |
+| partition IR drop, power | 1.5 % | 0.17 %, 47.49 mW | signoff, r16, e994238 |
 | partition starting utilization | 52 % | 53.3 % | r5, 651337d |
 | top outline ratio | about 1.5 | 3,392.16 x 2,245.32 um (7,616,485 um2), 1.51 | check_floorplan, r7 |
 | plain channel | at most 30 um | 29.76 um | check_floorplan, r7 |
@@ -37,23 +37,24 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 | top IR drop, static | 1.5 % | estimate: VDD 0.17 % (2.1 mV) in r13, whose run stopped before VSS, after the via stacks added on bare rail crossings; r12: 1.56 % in the middle gap (r8: 0.68 %) | signoff, r13 (a2d7171), VDD only; r12, 276c218 |
 | top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL as run: 25 passed; failed: ir, slack, clocks, electrical; open: mutants. Clocks and electrical failed only on pending rows that no longer held (removed since); run again with `--only electrical,slack,clocks` against the present pending rows, electrical and clocks pass and slack stays open on hold | signoff, r12, 276c218 |
 | partition port budgets against flat timing | every bit | budgets revised once from r14's extracted route (input hold -0.25 ns); the top has not been built on the revised partition, so the flat table against them is still to come (before the revision: 31 bit rows below budget on r14's route, worst -0.145 ns at u_corr3's `ld_rsp_valid`) | `scripts/flat_timing.sh`, r14 route, 1671bc5 |
+| strict antenna deck of the kit notes (own check) | ratio at most 220 | partition GDS alone: no gate over 220 (r8's top GDS: 3 partition input gates at 457, 362, 233); not run on a top GDS since r8 | `scripts/strict_antenna.sh`, r16, e994238 |
 | top mutants | 85 % | 25 of 30 (83 %); the five survivors change no port in any mode (`signoff/pending`) | signoff mutants, bench at 9fd92e6 |
 | `make signoff` from a clean checkout | both levels rebuilt and judged | partition SIGNOFF PASS and top SIGNOFF OPEN, reproducing r7 and r8 figure for figure; own checks pass; 11,054 s | release run, 6145aee |
 
 ## Closed and open
 
-The design is not signed off: the partition is SIGNOFF PASS (run r15, on the revised port budgets), the top is not.
+The design is not signed off: the partition is SIGNOFF PASS (run r16, e994238, on the revised port budgets), the top is not.
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and its review (`doc/design_review.rst`, each finding with its test or run and last result), the reference model, the RTL at both levels (frozen at be3b836), the top-level testbench with coverage in CI, constraints for both modes at both levels, the four-state reset simulation and the scan shift simulation, and the partition from RTL to GDS with its views and a whole sign-off run that ends SIGNOFF PASS on its revised port budgets (r15, 90355aa; `runs/r14_top.rst`). The budgets were revised once from flat timing of the top's extracted route in all four contexts; the before and after tables are in `doc/plan.rst`. The top routes globally with no overflow and in detail with no violation, and in run r12 it met setup, slew, load, fanout and clock slew at sign-off, with DRC and LVS clean. `make signoff` and `make own-checks` now fail unless both levels end SIGNOFF PASS and every own script passes (`scripts/signoff_verdict.sh`), and `scripts/flat_timing.sh` fails on any port below budget or any negative slack. The integration note for chip integration is `doc/integration.rst`.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and its review (`doc/design_review.rst`, each finding with its test or run and last result), the reference model, the RTL at both levels (frozen at be3b836), the top-level testbench with coverage in CI, constraints for both modes at both levels, the four-state reset simulation and the scan shift simulation, and the partition from RTL to GDS with its views and a whole sign-off run that ends SIGNOFF PASS on its revised port budgets (r15, 90355aa, and again r16, e994238, with its antenna diodes under the pins; `runs/r14_top.rst`). The budgets were revised once from flat timing of the top's extracted route in all four contexts; the before and after tables are in `doc/plan.rst`. The top routes globally with no overflow and in detail with no violation, and in run r12 it met setup, slew, load, fanout and clock slew at sign-off, with DRC and LVS clean. `make signoff` and `make own-checks` now fail unless both levels end SIGNOFF PASS and every own script passes (`scripts/signoff_verdict.sh`), and `scripts/flat_timing.sh` fails on any port below budget or any negative slack. The integration note for chip integration is `doc/integration.rst`.
 
 Open:
 
 - The top is not signed off. Its best run is still r12 (276c218): hold misses at 3 to 6 endpoints into load crossbar scan inputs (-0.041 ns at fast), IR drop 1.56 % against 1.5 %. Run r13 broke setup at three corner-data ports with ECO delay cells set 800 um from their nets; the pin gap now keeps room for the port buffers and their repair (r14: the gap holds its 55 port buffers at their pins, the tree's setup -0.558 ns against r13's -0.984 ns), and port nets are left out of repair.
 - The ECO's full reroute came from DRT-1010, which r14's diagnosis traced to extraction in the repairing session; extraction now runs in a session of its own and the ECO routes only the touched nets, up to 500 of them, then repairs hold again on the new routes with delay cells where repair leaves an endpoint. r14's first round touched 3,078 nets in the crowded corner of the column and spine, so it routes every net again; that round had not ended at the end of the session, and the second round, the final stage and the sign-off of r14 did not run.
-- The clock spread: u_corr1's registers run 0.61 ns ahead of the other instances at slow (r14's route). The top's tree now delays each partition's clock pin to the top registers' mean less the view's insertion delay; not yet run. The top has not yet been built on r15's views, so the flat table against the revised budgets is still to come.
+- The clock spread: u_corr1's registers run 0.61 ns ahead of the other instances at slow (r14's route). The top's tree now delays each partition's clock pin to the top registers' mean less the view's insertion delay; not yet run. The top has not yet been built on r16's views, so the flat table against the revised budgets is still to come.
 - IR drop at the top: the added rail via stacks gave VDD 0.17 % in r13 (an estimate, VSS not solved); no whole sign-off run, and no DRC, has yet run on a database that has them.
 - Mutants at the top: 25 of 30 against a bar of 26 (85 %); the five survivors change no port in any mode (`signoff/pending`).
-- The kit notes' stricter antenna deck found three partition input gates above a ratio of 220 on r8's top GDS; it has not run on a later top GDS, and its cause is not settled.
+- The kit notes' stricter antenna deck found three partition input gates above a ratio of 220 on r8's top GDS. The cause was the partition's input diodes, legalized where only a higher metal joined them to their gates; from e994238 they stand under their pins, and `scripts/strict_antenna.sh` passes on r16's partition GDS (no gate over 220), but it has not run on a top GDS built on those views.
 - The hand-off (`make handoff RUN=...`), the top's own views (`make top-views`) and the check of the timing model against flat timing (`scripts/model_timing.py`) have run only on r14's routed database before its ECO, not on a final top. On that database the model was optimistic by up to 0.536 ns at u_corr2's `job_data[26]` (setup, slow), where the top's net has a 1.47 ns slew that the model's single-valued constraints do not see.
 - `signoff/pending` lists every sign-off item that fails, with its figure and cause.
 
