@@ -64,7 +64,7 @@ Run r15 is the partition on the revised budgets, built from its sources in a cle
 
 The top has not been built on r15's views yet, so its flat timing against the revised budgets is still to come.
 
-ECO, second attempt. With the 500-net threshold the first round routed every net again. Its detailed route started from 23,753 violations, against 14,679 in the route stage, and came down more slowly (7,825 after four iterations and 75 minutes, against 1,535). It had not ended when this record was written, and its second round, the final stage and the sign-off run did not run on r14. DRC has therefore still not run on a database with the added rail via stacks, and IR drop has still not been solved for VSS with them.
+ECO, second attempt. With the 500-net threshold the first round routed every net again. Its detailed route started from 23,753 violations, against 14,679 in the route stage, and did not converge: 14,922, 13,635, 8,394, 7,825, 7,315 and 7,174 after seven iterations and about 115 minutes, where the route stage had 645 at that point. It was stopped there, and its second round, the final stage and the sign-off run did not run on r14. Both attempts put the same 184 long-wire buffers, 428 slew and load buffers (repair on placement estimates with the 1.3 wire scale) and 81 hold buffers into the corner of the column and spine that was already the route stage's last hot spot. The next step is to repair slew and load in the ECO only on nets that the extraction finds over their limits, and to give that corner room at placement, before the ECO routes again. DRC has therefore still not run on a database with the added rail via stacks, and IR drop has still not been solved for VSS with them.
 
 Run r16 is the partition again, from e994238, in the same clone: the input pins on the south edge now get their antenna diodes fixed in the first or second row under the pin, so that each protects the gates from the pin's own metal. Before, legalized among the cells at the pins, 28 of the 70 diodes on Metal2 pins were joined to their gates only through a higher metal, which the kit notes' stricter antenna deck does not count; with stubs standing for the top's wires on a copy of the partition's GDS, that deck found 54 gates over a ratio of 220, and none with the change. Its ECO needed no repair (setup +0.464 ns, hold +0.020 ns extracted). The whole sign-off run (``signoff run -j 6 --record``) ended::
 

@@ -50,7 +50,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and its review (
 Open:
 
 - The top is not signed off. Its best run is still r12 (276c218): hold misses at 3 to 6 endpoints into load crossbar scan inputs (-0.041 ns at fast), IR drop 1.56 % against 1.5 %. Run r13 broke setup at three corner-data ports with ECO delay cells set 800 um from their nets; the pin gap now keeps room for the port buffers and their repair (r14: the gap holds its 55 port buffers at their pins, the tree's setup -0.558 ns against r13's -0.984 ns), and port nets are left out of repair.
-- The ECO's full reroute came from DRT-1010, which r14's diagnosis traced to extraction in the repairing session; extraction now runs in a session of its own and the ECO routes only the touched nets, up to 500 of them, then repairs hold again on the new routes with delay cells where repair leaves an endpoint. r14's first round touched 3,078 nets in the crowded corner of the column and spine, so it routes every net again; that round had not ended at the end of the session, and the second round, the final stage and the sign-off of r14 did not run.
+- The ECO's full reroute came from DRT-1010, which r14's diagnosis traced to extraction in the repairing session; extraction now runs in a session of its own and the ECO routes only the touched nets, up to 500 of them, then repairs hold again on the new routes with delay cells where repair leaves an endpoint. r14's first round touched 3,078 nets in the crowded corner of the column and spine, where the route stage had its last violations. Neither routing only those nets (6,460 violations after 70 minutes) nor routing every net (7,174 after about 115 minutes) converged, and both were stopped, so r14 has no final stage and no sign-off. The ECO's repair of slew and load on placement estimates put 428 buffers into that corner; it should repair only what the extraction finds, and the corner needs room at placement.
 - The clock spread: u_corr1's registers run 0.61 ns ahead of the other instances at slow (r14's route). The top's tree now delays each partition's clock pin to the top registers' mean less the view's insertion delay; not yet run. The top has not yet been built on r16's views, so the flat table against the revised budgets is still to come.
 - IR drop at the top: the added rail via stacks gave VDD 0.17 % in r13 (an estimate, VSS not solved); no whole sign-off run, and no DRC, has yet run on a database that has them.
 - Mutants at the top: 25 of 30 against a bar of 26 (85 %); the five survivors change no port in any mode (`signoff/pending`).
