@@ -72,3 +72,5 @@ Run r16 is the partition again, from e994238, in the same clone: the input pins 
   figures: setup_slack_ns=0.45291 hold_slack_ns=0.019502 cell_area_um2=6.089e+05 power_mw=47.49 ...
 
 Its IR drop is 0.171 % and DRC and LVS pass. ``scripts/strict_antenna.sh`` on its GDS alone (370 s): no gate over 220. That run sees only the partition's own wires; the stricter deck has not run on a top GDS built on these views. The worst paths of r16's sign-off are in ``sde_correlator_signoff_paths.txt`` (written by ``scripts/path_excerpt.py``).
+
+The stricter deck through ``scripts/strict_antenna.sh`` on a top GDS streamed from r14's routed database (before its ECO, 759 s) found 5 partition input gates over 220, all hold delay cells behind Metal2 pins: u_corr2/hold5218 at ``ld_rsp_data[37]`` (479), u_corr1/hold5022 at ``ld_rsp_data[9]`` (459), u_corr3/hold5022 (328), u_corr0/hold5232 at ``job_data[47]`` (294) and u_corr1/hold5233 at ``job_data[45]`` (243). Each gate met its pin on Metal2 or Metal3 while its diode, legalized 29 to 43 um away, met it on Metal3 or Metal4. With r16's partition GDS swapped into the four instances (the pins are the same), the deck found none (776 s). A top built on r16's views has not run.

@@ -37,7 +37,7 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 | top IR drop, static | 1.5 % | estimate: VDD 0.17 % (2.1 mV) in r13, whose run stopped before VSS, after the via stacks added on bare rail crossings; r12: 1.56 % in the middle gap (r8: 0.68 %) | signoff, r13 (a2d7171), VDD only; r12, 276c218 |
 | top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL as run: 25 passed; failed: ir, slack, clocks, electrical; open: mutants. Clocks and electrical failed only on pending rows that no longer held (removed since); run again with `--only electrical,slack,clocks` against the present pending rows, electrical and clocks pass and slack stays open on hold | signoff, r12, 276c218 |
 | partition port budgets against flat timing | every bit | budgets revised once from r14's extracted route (input hold -0.25 ns); the top has not been built on the revised partition, so the flat table against them is still to come (before the revision: 31 bit rows below budget on r14's route, worst -0.145 ns at u_corr3's `ld_rsp_valid`) | `scripts/flat_timing.sh`, r14 route, 1671bc5 |
-| strict antenna deck of the kit notes (own check) | ratio at most 220 | partition GDS alone: no gate over 220 (r8's top GDS: 3 partition input gates at 457, 362, 233); not run on a top GDS since r8 | `scripts/strict_antenna.sh`, r16, e994238 |
+| strict antenna deck of the kit notes (own check) | ratio at most 220 | partition GDS alone: no gate over 220. A top GDS streamed from r14's routed database (before its ECO) had 5 partition input gates over 220 (243 to 479), and none with the fixed partition's GDS swapped into all four instances; a top built on the fixed views has not run (r8's top GDS: 3 gates at 457, 362, 233) | `scripts/strict_antenna.sh`, r16 (e994238) and r14's route |
 | top mutants | 85 % | 25 of 30 (83 %); the five survivors change no port in any mode (`signoff/pending`) | signoff mutants, bench at 9fd92e6 |
 | `make signoff` from a clean checkout | both levels rebuilt and judged | partition SIGNOFF PASS and top SIGNOFF OPEN, reproducing r7 and r8 figure for figure; own checks pass; 11,054 s | release run, 6145aee |
 
