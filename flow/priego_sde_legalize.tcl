@@ -322,23 +322,52 @@ proc halve_sinks {sinks} {
   return [concat [halve_sinks [lrange $sorted 0 $half-1]] [halve_sinks [lrange $sorted $half end]]]
 }
 
-# A buffer named clock_split_N before the sinks given, at their centre.
-proc buffer_clock_sinks {net sinks} {
+# A sg13g2_buf_16 named PREFIX_N, on a net named PREFIX_net_N, before the
+# clock pins given, at a location in um. N is the first number free.
+proc insert_clock_buffer {net pins prefix location} {
   global block
+  if {![info exists ::buffer_index($prefix)]} {
+    set ::buffer_index($prefix) 0
+  }
+  while {[$block findInst ${prefix}_$::buffer_index($prefix)] ne "NULL"} {
+    incr ::buffer_index($prefix)
+  }
+  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_16 -location $location \
+    -buffer_name ${prefix}_$::buffer_index($prefix) -net_name ${prefix}_net_$::buffer_index($prefix)
+  incr ::buffer_index($prefix)
+}
+
+# A buffer named PREFIX_N before the sinks given, at their centre.
+proc buffer_clock_sinks {net sinks {prefix clock_split}} {
   set xs [lmap iterm $sinks {lindex [sink_location $iterm] 0}]
   set ys [lmap iterm $sinks {lindex [sink_location $iterm] 1}]
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   set pins [lmap iterm $sinks {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-  while {[$block findInst clock_split_$::clock_splits] ne "NULL"} {
-    incr ::clock_splits
-  }
-  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_16 \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name clock_split_$::clock_splits -net_name clock_split_net_$::clock_splits
-  incr ::clock_splits
+  insert_clock_buffer $net $pins $prefix [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
-set ::clock_splits 0
+
+# Whether a delay pass whose buffers are named PREFIX_N is due: once on
+# placement estimates after the tree, while none of its buffers exists, and
+# once more on the first global routes.
+proc delay_pass_due {prefix} {
+  global block
+  if {[grt::have_routes]} {
+    if {[info exists ::routed_pass($prefix)]} {
+      return 0
+    }
+    set ::routed_pass($prefix) 1
+    return 1
+  }
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      return 0
+    }
+  }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  return 1
+}
 
 proc split_wide_clock_nets {} {
   global block
@@ -421,19 +450,8 @@ proc buffer_branch_registers {} {
 # which makes the flow's own input slacks pessimistic by as much.
 proc delay_early_port_registers {} {
   global block
-  if {[grt::have_routes]} {
-    if {[info exists ::port_delays_routed]} {
-      return 0
-    }
-    set ::port_delays_routed 1
-  } else {
-    foreach inst [$block getInsts] {
-      if {[string match port_delay_* [$inst getName]]} {
-        return 0
-      }
-    }
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+  if {![delay_pass_due port_delay]} {
+    return 0
   }
   lassign [::clock_arrival::measure clk] name pins means
   set arrivals [dict create]
@@ -465,19 +483,7 @@ proc delay_early_port_registers {} {
     set net [$block findNet $net_name]
     for {set index 0} {$index < $count} {incr index} {
       set sinks [clock_sinks $net]
-      set xs [lmap iterm $sinks {lindex [sink_location $iterm] 0}]
-      set ys [lmap iterm $sinks {lindex [sink_location $iterm] 1}]
-      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-      set pins [lmap iterm $sinks {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-      while {[$block findInst port_delay_$::port_delays] ne "NULL"} {
-        incr ::port_delays
-      }
-      set name port_delay_$::port_delays
-      insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_16 \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name $name -net_name port_delay_net_$::port_delays
-      incr ::port_delays
+      buffer_clock_sinks $net $sinks port_delay
       incr added
       # The buffer's output net carries the sinks now.
       set net [[lindex $sinks 0] getNet]
@@ -486,7 +492,6 @@ proc delay_early_port_registers {} {
   utl::info FLW 33 "[dict size $leads] port registers on [dict size $nets] clock nets, $added delay buffers"
   return $added
 }
-set ::port_delays 0
 
 # PARTITION CLOCKS
 # The tree builder set the partitions' clock pins apart: in run r14 flat
@@ -517,19 +522,8 @@ proc partition_insertion {master} {
 
 proc delay_early_partitions {} {
   global block
-  if {[grt::have_routes]} {
-    if {[info exists ::partition_delays_routed]} {
-      return 0
-    }
-    set ::partition_delays_routed 1
-  } else {
-    foreach inst [$block getInsts] {
-      if {[string match partition_delay_* [$inst getName]]} {
-        return 0
-      }
-    }
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+  if {![delay_pass_due partition_delay]} {
+    return 0
   }
   lassign [::clock_arrival::measure clk] name pins means
   set mean [dict get $means slow]
@@ -544,22 +538,15 @@ proc delay_early_partitions {} {
     set count [expr {int(round($lead / $step))}]
     lappend report [format "%s %+.3f ns" [$inst getName] [expr {$lead * 1e9}]]
     for {set index 0} {$index < $count} {incr index} {
-      set net [$iterm getNet]
       lassign [$iterm getAvgXY] found x y
-      while {[$block findInst partition_delay_$::partition_delays] ne "NULL"} {
-        incr ::partition_delays
-      }
-      insert_buffer -net [$net getName] -load_pins [list $pin] -buffer_cell sg13g2_buf_16 \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name partition_delay_$::partition_delays -net_name partition_delay_net_$::partition_delays
-      incr ::partition_delays
+      insert_clock_buffer [$iterm getNet] [list $pin] partition_delay \
+        [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       incr added
     }
   }
   utl::info FLW 37 "partition clock leads [join $report {, }]; $added delay buffers"
   return $added
 }
-set ::partition_delays 0
 
 # WEST PORT BUFFERS
 # The corner and pixel ports stand on the west edge in the middle gap, about
