@@ -645,31 +645,8 @@ if {!$no_spef} {
 }
 
 # CONSTRAINTS
-# Read as after clock tree synthesis, so that the SDC propagates the clocks
-# and refers its port budgets to the mean register arrival.
-set ::clock_tree_built 1
-
-# A top placed without its tree would have the SDC's buf_4 drive every sink
-# of a clock, so the clock ports are left undriven instead, as if the tree
-# had no delay. The SDC's own command is wrapped while it is read, since
-# OpenSTA keeps a driving cell over a later set_drive or set_input_transition.
-if {$no_top_tree} {
-  rename set_driving_cell sdc_driving_cell
-  proc set_driving_cell {args} {
-    set sources {}
-    foreach clock [all_clocks] {
-      lappend sources {*}[lmap pin [$clock sources] {get_full_name $pin}]
-    }
-    set ports [lmap port [lindex $args end] {expr {[get_full_name $port] in $sources ? [continue] : $port}}]
-    sdc_driving_cell {*}[lrange $args 0 end-1] $ports
-  }
-}
-read_sdc $top_sdc
-if {$no_top_tree} {
-  rename set_driving_cell {}
-  rename sdc_driving_cell set_driving_cell
-}
-set_propagated_clock [all_clocks]
+source scripts/top_sdc.tcl
+read_top_sdc $top_sdc $no_top_tree
 set clock_ports {}
 foreach clock [all_clocks] {
   lappend clock_ports {*}[$clock sources]

@@ -74,26 +74,9 @@ if {!$no_spef && ![read_spef $top_spef]} {
 }
 
 # CONSTRAINTS
-# As in flat timing: propagated clocks, and without a top tree the clock
-# ports are left undriven.
-set ::clock_tree_built 1
-if {$no_top_tree} {
-  rename set_driving_cell sdc_driving_cell
-  proc set_driving_cell {args} {
-    set sources {}
-    foreach clock [all_clocks] {
-      lappend sources {*}[lmap pin [$clock sources] {get_full_name $pin}]
-    }
-    set ports [lmap port [lindex $args end] {expr {[get_full_name $port] in $sources ? [continue] : $port}}]
-    sdc_driving_cell {*}[lrange $args 0 end-1] $ports
-  }
-}
-read_sdc $top_sdc
-if {$no_top_tree} {
-  rename set_driving_cell {}
-  rename sdc_driving_cell set_driving_cell
-}
-set_propagated_clock [all_clocks]
+# As in flat timing.
+source scripts/top_sdc.tcl
+read_top_sdc $top_sdc $no_top_tree
 
 # PIN SLACK
 set rows [list [join {context port direction corner check model_slack_ns} \t]]
