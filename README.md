@@ -4,7 +4,7 @@ Priego-SDE is the stereo corner-disparity engine of an ADAS front-camera SoC, im
 
 ![Routed top, run r12](runs/priego_sde_final_small.png)
 
-The top after detailed routing and fill (run r12): the band buffer's eight banks in four facing pairs down the west edge with their capture flops and pair multiplexers in the channels between them, the top column east of them, and the four correlator partitions around the spine. The routed partition is in `runs/sde_correlator_final.png`.
+The top after detailed routing and fill (run r12): the band buffer's eight banks in four facing pairs down the west edge with their capture flops and pair multiplexers in the channels between them, the top column east of them, and the four correlator partitions around the spine. The routed partition of run r16 is in `runs/sde_correlator_final.png`.
 
 ## Targets and results
 
