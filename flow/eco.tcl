@@ -127,6 +127,55 @@ if {$round > 1} {
   utl::info FLW 50 "$mended hold endpoints given a delay cell"
 }
 
+# REPAIR PARASITICS
+# ECO_REPAIR_PARASITICS = extracted keeps the extracted values for the
+# repairs below, and buffers a long wire only where setup at slow is under
+# ECO_SETUP_MARGIN. In run r14 the first round at the top repaired on
+# placement estimates (1.3 times the wire capacitance, a 20 % slew margin):
+# 184 long-wire and 428 slew and load buffers, where extraction found two
+# SRAM inputs over their slew limit (0.62 ns against 0.60) and setup met
+# (+0.088 ns). Routing them in the crowded corner of the column and spine
+# did not converge. Any other value repairs on placement estimates as below.
+set extracted [expr {[info exists ::env(ECO_REPAIR_PARASITICS)] && \
+                     $::env(ECO_REPAIR_PARASITICS) eq "extracted"}]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+
+# Every net estimated from its placement, with the level's wire capacitance
+# scale where it has one.
+proc estimate_from_placement {} {
+  if {[info exists ::env(ROUTE_WIRE_CAP_SCALE)]} {
+    dict for {corner scale} $::capacitance_scale {
+      dict set ::capacitance_scale $corner [expr {$scale * $::env(ROUTE_WIRE_CAP_SCALE)}]
+    }
+    read_wire_rc
+  }
+  estimate_parasitics -placement
+}
+
+# The database terminal of a pin named as the timing reports print it. The
+# database escapes the brackets in instance names (g_bank\[3\]) and the
+# reports do not, so findITerm on a printed name returns nothing for them.
+proc report_pin_iterm {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::warn FLW 52 "no pin named $name in the database"
+    return NULL
+  }
+  return [sta::sta_to_db_pin $pin]
+}
+
+# Worst setup slack at slow over a cell's output pins.
+proc driver_setup_slack {inst} {
+  set slack 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set slack [expr {min($slack, [sta::time_sta_ui [get_property $pin slack_max]])}]
+    }
+  }
+  return $slack
+}
+
 # LONG WIRES
 # In the first round, a gate whose extracted slew exceeds ECO_MAX_SLEW at the
 # slow corner gets a buffer beside it to drive the wire. The resizer's own
@@ -144,7 +193,7 @@ if {$round == 1} {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
       continue
     }
-    set iterm [$block findITerm $name]
+    set iterm [report_pin_iterm $name]
     if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
       continue
     }
@@ -155,6 +204,9 @@ if {$round == 1} {
     }
   }
   dict for {net_name inst} $drivers {
+    if {$extracted && [driver_setup_slack $inst] >= $::env(ECO_SETUP_MARGIN)} {
+      continue
+    }
     lassign [$inst getLocation] x y
     insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -167,23 +219,75 @@ if {$round == 1} {
   # The nets that repair makes or changes have no extracted values, and
   # without estimates the resizer sees only their pins (run r8: a 640 um feed
   # to two bank inputs left on an sg13g2_buf_1, 1.112 ns of slew at sign-off).
-  # From here every net is estimated from its placement, with the level's wire
-  # capacitance scale where it has one. (Estimates from the global routes are
-  # refused once the incremental global route has begun: EST-0005.)
-  if {[info exists ::env(ROUTE_WIRE_CAP_SCALE)]} {
-    dict for {corner scale} $::capacitance_scale {
-      dict set ::capacitance_scale $corner [expr {$scale * $::env(ROUTE_WIRE_CAP_SCALE)}]
-    }
-    read_wire_rc
-  }
-  estimate_parasitics -placement
+  # Unless the level repairs on extracted values, every net is estimated from
+  # here on from its placement, with the level's wire capacitance scale where
+  # it has one. (Estimates from the global routes are refused once the
+  # incremental global route has begun: EST-0005.)
+  if {!$extracted} {
+    estimate_from_placement
 
-  # Slew and load against the libraries' limits, such as an SRAM input's
-  # 0.6 ns, which a buffer beside the driver does not mend, with
-  # ECO_SLEW_MARGIN percent kept for the new routes.
-  repair_design -slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    # Slew and load against the libraries' limits, such as an SRAM input's
+    # 0.6 ns, which a buffer beside the driver does not mend, with
+    # ECO_SLEW_MARGIN percent kept for the new routes.
+    repair_design -slew_margin $slew_margin
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  }
+}
+
+# REPAIR ON EXTRACTED VALUES
+# Sizing for setup in the first round, on the extracted values. Then, in each
+# round, every pin that extraction found over a library's slew or load limit
+# (the report read before any repair) gets a buffer: a macro input one at the
+# pin, so that the long wire ends on a standard cell; any other pin one beside
+# its net's driver, as for long wires. repair_design does not serve here: on
+# the extracted values it builds its trees from the global routes, which are
+# stale once the incremental global route has begun (RSZ-0074), and on
+# placement estimates it did not find the one net over its limit (both in
+# diagnostics on run r14's route).
+set electrical_buffers 0
+if {$extracted} {
+  if {$round == 1} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering
+  }
+  set driven [dict create]
+  foreach line [split $electrical "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set iterm [report_pin_iterm $name]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    if {[$net isDoNotTouch]} {
+      utl::warn FLW 53 "$name over its limit on a net left alone by repair"
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -load_pins [list [sta::find_pin $name]] -buffer_cell sg13g2_buf_4 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_load_${round}_$electrical_buffers -net_name eco_load_net_${round}_$electrical_buffers
+      incr electrical_buffers
+      continue
+    }
+    if {[dict exists $driven [$net getName]]} {
+      continue
+    }
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal] && ![[[$candidate getInst] getMaster] isBlock]} {
+        lassign [[$candidate getInst] getLocation] x y
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name eco_drive_${round}_$electrical_buffers -net_name eco_drive_net_${round}_$electrical_buffers
+        dict set driven [$net getName] 1
+        incr electrical_buffers
+        break
+      }
+    }
+  }
+  utl::info FLW 51 "$electrical_buffers buffers for pins over a slew or load limit once extracted"
 }
 
 # LEGALIZATION
@@ -275,6 +379,7 @@ save_checkpoint $to
 set report [open $reports/eco_${round}_summary.txt w]
 puts $report "long wires buffered       $long"
 puts $report "hold delay cells          $mended"
+puts $report "slew and load buffers     $electrical_buffers"
 puts $report "cells added or resized    [llength $changed]"
 puts $report "nets routed again         $rerouted[expr {$full_reroute ? " (every net)" : " (the touched nets)"}]"
 puts $report "antenna repair rounds     $rounds"

@@ -84,11 +84,17 @@ DRT_ANTENNA_ROUNDS := 3
 # second round on the new routes extracted again.
 ECO_SETUP_MARGIN := 0.15
 ECO_HOLD_MARGIN := 0.1
-ECO_SLEW_MARGIN := 20
+# Repair on the extracted values rather than placement estimates, which in
+# run r14 put 428 slew and load buffers (with a slew margin of 20 %) where
+# extraction found two pins over their limit.
+ECO_REPAIR_PARASITICS := extracted
 # Extracted output slew in ns above which a gate gets a buffer.
 ECO_MAX_SLEW := 1.0
-# Touched nets above which every net is routed again.
-ECO_REROUTE_ALL := 500
+# Touched nets above which every net is routed again. At the top neither way
+# converged in run r14 (3,078 touched nets: 6,460 violations after 70
+# minutes; every net: 7,174 after about 115), so the touched nets are routed
+# alone up to this higher count.
+ECO_REROUTE_ALL := 2000
 
 # FINAL
 # Filler cells only: the kit's decap cells break Metal1 spacing.
