@@ -38,7 +38,7 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 | top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL as run: 25 passed; failed: ir, slack, clocks, electrical; open: mutants. Clocks and electrical failed only on pending rows that no longer held (removed since); run again with `--only electrical,slack,clocks` against the present pending rows, electrical and clocks pass and slack stays open on hold | signoff, r12, 276c218 |
 | partition port budgets against flat timing | every bit | budgets revised once from r14's extracted route (input hold -0.25 ns); the top has not been built on the revised partition, so the flat table against them is still to come (before the revision: 31 bit rows below budget on r14's route, worst -0.145 ns at u_corr3's `ld_rsp_valid`) | `scripts/flat_timing.sh`, r14 route, 1671bc5 |
 | strict antenna deck of the kit notes (own check) | ratio at most 220 | partition GDS alone: no gate over 220. A top GDS streamed from r14's routed database (before its ECO) had 5 partition input gates over 220 (243 to 479), and none with the fixed partition's GDS swapped into all four instances; a top built on the fixed views has not run (r8's top GDS: 3 gates at 457, 362, 233) | `scripts/strict_antenna.sh`, r16 (e994238) and r14's route |
-| top mutants | 85 % | 25 of 30 (83 %); the five survivors change no port in any mode (`signoff/pending`) | signoff mutants, bench at 9fd92e6 |
+| top mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 16 of 20 (signoff 1.6d sets aside by its rule the peak search's corner-start mutant in u_corr3, one of the five survivors before, and draws another, which the bench catches); four survivors remain, each changing no port in any mode | signoff mutants, own run on fff7197 (bench at 9fd92e6) |
 | `make signoff` from a clean checkout | both levels rebuilt and judged | partition SIGNOFF PASS and top SIGNOFF OPEN, reproducing r7 and r8 figure for figure; own checks pass; 11,054 s | release run, 6145aee |
 
 ## Closed and open
@@ -53,7 +53,6 @@ Open:
 - The ECO's full reroute came from DRT-1010, which r14's diagnosis traced to extraction in the repairing session; extraction now runs in a session of its own and the ECO routes only the touched nets, up to 500 of them, then repairs hold again on the new routes with delay cells where repair leaves an endpoint. r14's first round touched 3,078 nets in the crowded corner of the column and spine, where the route stage had its last violations. Neither routing only those nets (6,460 violations after 70 minutes) nor routing every net (7,174 after about 115 minutes) converged, and both were stopped, so r14 has no final stage and no sign-off. The ECO's repair of slew and load on placement estimates put 428 buffers into that corner; it should repair only what the extraction finds, and the corner needs room at placement.
 - The clock spread: u_corr1's registers run 0.61 ns ahead of the other instances at slow (r14's route). The top's tree now delays each partition's clock pin to the top registers' mean less the view's insertion delay; not yet run. The top has not yet been built on r16's views, so the flat table against the revised budgets is still to come.
 - IR drop at the top: the added rail via stacks gave VDD 0.17 % in r13 (an estimate, VSS not solved); no whole sign-off run, and no DRC, has yet run on a database that has them.
-- Mutants at the top: 25 of 30 against a bar of 26 (85 %); the five survivors change no port in any mode (`signoff/pending`).
 - The kit notes' stricter antenna deck found three partition input gates above a ratio of 220 on r8's top GDS. The cause was the partition's input diodes, legalized where only a higher metal joined them to their gates; from e994238 they stand under their pins, and `scripts/strict_antenna.sh` passes on r16's partition GDS (no gate over 220), but it has not run on a top GDS built on those views.
 - The hand-off (`make handoff RUN=...`), the top's own views (`make top-views`) and the check of the timing model against flat timing (`scripts/model_timing.py`) have run only on r14's routed database before its ECO, not on a final top. On that database the model was optimistic by up to 0.536 ns at u_corr2's `job_data[26]` (setup, slow), where the top's net has a 1.47 ns slew that the model's single-valued constraints do not see.
 - `signoff/pending` lists every sign-off item that fails, with its figure and cause.
