@@ -164,6 +164,24 @@ proc report_pin_iterm {name} {
   return [sta::sta_to_db_pin $pin]
 }
 
+# The standard cell that drives a net, or NULL.
+proc gate_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# A buffer beside a net's driver, which then drives only the buffer.
+proc buffer_beside {driver net_name name} {
+  lassign [$driver getLocation] x y
+  insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $name -net_name ${name}_net
+}
+
 # Worst setup slack at slow over a cell's output pins.
 proc driver_setup_slack {inst} {
   set slack 1e9
@@ -197,20 +215,16 @@ if {$round == 1} {
     if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
       continue
     }
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal] && ![[[$candidate getInst] getMaster] isBlock]} {
-        dict set drivers [$net getName] [$candidate getInst]
-      }
+    set driver [gate_driver $net]
+    if {$driver ne "NULL"} {
+      dict set drivers [$net getName] $driver
     }
   }
   dict for {net_name inst} $drivers {
     if {$extracted && [driver_setup_slack $inst] >= $::env(ECO_SETUP_MARGIN)} {
       continue
     }
-    lassign [$inst getLocation] x y
-    insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_drive_$long -net_name eco_drive_net_$long
+    buffer_beside $inst $net_name eco_drive_$long
     incr long
   }
   utl::info FLW 46 "$long long wires buffered"
@@ -275,16 +289,11 @@ if {$extracted} {
     if {[dict exists $driven [$net getName]]} {
       continue
     }
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal] && ![[[$candidate getInst] getMaster] isBlock]} {
-        lassign [[$candidate getInst] getLocation] x y
-        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-          -buffer_name eco_drive_${round}_$electrical_buffers -net_name eco_drive_net_${round}_$electrical_buffers
-        dict set driven [$net getName] 1
-        incr electrical_buffers
-        break
-      }
+    set driver [gate_driver $net]
+    if {$driver ne "NULL"} {
+      buffer_beside $driver [$net getName] eco_drive_${round}_$electrical_buffers
+      dict set driven [$net getName] 1
+      incr electrical_buffers
     }
   }
   utl::info FLW 51 "$electrical_buffers buffers for pins over a slew or load limit once extracted"
