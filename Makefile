@@ -228,6 +228,8 @@ own-checks:
 	    openroad -exit -no_init -threads 1 scripts/check_flow.tcl || failed+=("check_flow $$level"); \
 	  CHECK_ODB=build/$$level/6_final.odb CHECK_FLOORPLAN_ODB=build/$$level/2_1_floorplan.odb \
 	    openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || failed+=("check_floorplan $$level"); \
+	  scripts/strict_antenna.sh build/$$level/6_final.gds $$level build/signoff/$$level.strict_antenna.lyrdb || \
+	    failed+=("strict_antenna $$level"); \
 	done; \
 	scripts/xcheck.sh || failed+=(xcheck); \
 	scripts/scan_shift.py sde_correlator build/sde_correlator/6_final.v || failed+=("scan_shift sde_correlator"); \
