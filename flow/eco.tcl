@@ -302,6 +302,32 @@ if {$extracted} {
 # LEGALIZATION
 # New and resized cells are nudged one site and legalized with every other
 # cell locked, so that the incremental global route sees each of their nets.
+# A new cell that repair set inside a placement blockage moves first to the
+# cell that drives its input. In run r17 the hold repair set the delay cells
+# of the west input paths in the blocked part of the top's pin gap, and the
+# legalizer took them 250 um away into the bank channels, where the
+# incremental global route ended congested (GRT-0116).
+proc in_blockage {x y} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc input_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [set net [$iterm getNet]] ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          return [$other getInst]
+        }
+      }
+    }
+  }
+  return NULL
+}
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set changed {}
 set locked {}
@@ -309,6 +335,31 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
+  }
+}
+set unblocked 0
+for {set pass 0} {$pass < 20} {incr pass} {
+  set moved 0
+  foreach inst $changed {
+    lassign [$inst getLocation] x y
+    if {![in_blockage $x $y] || [set driver [input_driver $inst]] eq "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    if {![in_blockage $dx $dy]} {
+      $inst setLocation $dx $dy
+      incr moved
+    }
+  }
+  incr unblocked $moved
+  if {!$moved} {
+    break
+  }
+}
+utl::info FLW 54 "$unblocked new cells moved out of placement blockages to their drivers"
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + $site}] $y
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
@@ -349,7 +400,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-global_route -end_incremental
+# The incremental global route may end congested where the new cells stand
+# among full rows (GRT-0115; in run r17 the spine's delay cells legalized up
+# to 140 um from where repair set them); the detailed router then resolves
+# the overflow on the touched nets, and its violation count says whether it
+# did.
+global_route -end_incremental -allow_congestion
 set rerouted 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -375,8 +431,11 @@ if {$full_reroute || [catch {detailed_route {*}$route_args} message]} {
   detailed_route {*}$route_args
 }
 set rounds 0
+# The diodes' global routes carry the congestion that the incremental global
+# route allowed; without -allow_congestion the router then refuses the guides
+# (DRT-0352, run r17).
 while {[check_antennas] > 0 && $rounds < $::env(DRT_ANTENNA_ROUNDS)} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
   detailed_route {*}$route_args
   incr rounds
 }
