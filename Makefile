@@ -129,7 +129,8 @@ route: grt
 # timing, and the touched nets routed again; then a second round that repairs
 # hold alone on the new routes, extracted again.
 eco: route
-	$(call run_stage,eco,flow/common.tcl flow/extract.tcl flow/eco.tcl $(BUILD)/5_route.odb $(SDC_FILES) $(KIT_FILES),ECO_ ROUTE_ DRT_ GRT_LAYER,\
+	$(call run_stage,eco,flow/common.tcl flow/extract.tcl flow/eco.tcl scripts/sdc_budgets.tcl $(BUILD)/5_route.odb $(SDC_FILES) \
+	  $(foreach block,$(BLOCKS),constraints/$(block)/func.sdc) $(KIT_FILES),ECO_ ROUTE_ DRT_ GRT_LAYER,\
 	  ( export ECO_FROM=5_route ECO_TO=5_eco_1 ECO_ROUND=1 && $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl && \
 	  export ECO_FROM=5_eco_1 ECO_TO=5_eco ECO_ROUND=2 && $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl ))
 

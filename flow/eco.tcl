@@ -85,6 +85,26 @@ utl::info FLW 45 "[llength $port_nets] port nets left alone by repair"
 # understates their delay: a hold repair errs toward more delay, not less.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# The middle of a hardened block's clock tree paths in its view at a corner,
+# in seconds, as the top's legalization reads the slow view.
+proc view_insertion {master corner} {
+  set libs [dict get {slow LIBS_SLOW fast LIBS_FAST} $corner]
+  foreach lib $::env($libs) {
+    if {[file tail $lib] ne "${master}_$corner.lib"} {
+      continue
+    }
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set times [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text]
+    if {[llength $times] != 4} {
+      utl::error FLW 59 "no clock tree paths for $master in $lib"
+    }
+    return [expr {([lindex $times 1] + [lindex $times 3]) / 2.0 * 1e-9}]
+  }
+  utl::error FLW 60 "no $corner view for $master"
+}
+
 # HOLD LEFT BY REPAIR
 # repair_timing can leave hold endpoints (RSZ-0064). In run r14 its pass on
 # the extracted values inserted no buffer and left -0.066 ns at a scan input
@@ -125,6 +145,77 @@ if {$round > 1} {
     incr mended
   }
   utl::info FLW 50 "$mended hold endpoints given a delay cell"
+
+  # PARTITION INPUT BUDGETS
+  # A hardened block's input must arrive no earlier than its hold budget in
+  # the block's SDC, counted from the block's mean register clock: the
+  # arrival at its clock pin plus the middle of its view's clock tree paths
+  # at that corner. The block's timing view holds the input only to its own
+  # registers, so repair does not see the budget. In run r17 flat timing
+  # found ld_rsp_valid 0.067 and 0.088 ns below the -0.25 ns budget at
+  # u_corr1 and u_corr3 (slow), once the partitions' clock pins had been
+  # delayed to the top's mean. Each input under its budget plus the hold
+  # margin at any loaded corner gets a delay cell before its pin, where setup
+  # at slow allows.
+  source scripts/sdc_budgets.tcl
+  set budget_mends 0
+  set pending {}
+  foreach master $::env(BLOCKS) {
+    set lines [read_sdc_budgets constraints/$master/func.sdc]
+    set insertion [dict create]
+    foreach corner $::env(CORNERS) {
+      dict set insertion $corner [view_insertion $master $corner]
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master} {
+        continue
+      }
+      set clock_pin [sta::find_pin "[$inst getName]/clk"]
+      set clock [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] clk]
+      foreach iterm [$inst getITerms] {
+        set port [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || \
+            [set budget [budget_of $lines input $port min]] eq ""} {
+          continue
+        }
+        set pin [sta::find_pin "[$inst getName]/$port"]
+        set short 0
+        foreach corner $::env(CORNERS) {
+          set paths [find_timing_paths -to $pin -path_delay min -scenes $corner -group_path_count 1]
+          if {![llength $paths]} {
+            utl::warn FLW 55 "[$inst getName]/$port has no hold path at $corner"
+            continue
+          }
+          set figure [expr {[[lindex $paths 0] data_arrival_time] - [dict get $clock $corner] - [dict get $insertion $corner]}]
+          set short [expr {max($short, ($budget + $::env(ECO_HOLD_MARGIN)) * 1e-9 - $figure)}]
+        }
+        if {$short > 0} {
+          lappend pending [list $pin $iterm $short]
+        }
+      }
+    }
+  }
+  # Paths are read before any edit, which invalidates them.
+  foreach item $pending {
+    lassign $item pin iterm short
+    set name [get_full_name $pin]
+    set setup [get_property $pin slack_max]
+    if {$setup > 2.0} {
+      set cell sg13g2_dlygate4sd3_1
+    } elseif {$setup > 1.0} {
+      set cell sg13g2_dlygate4sd1_1
+    } else {
+      utl::warn FLW 56 "$name: [format %.3f [expr {$short * 1e9}]] ns under its budget, setup $setup ns leaves no room for a delay cell"
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -load_pins [list $pin] -buffer_cell $cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_budget_$budget_mends -net_name eco_budget_net_$budget_mends
+    utl::info FLW 57 "$name: [format %.3f [expr {$short * 1e9}]] ns under its budget and margin, $cell"
+    incr budget_mends
+  }
+  utl::info FLW 58 "$budget_mends block inputs given a delay cell for their hold budget"
 }
 
 # REPAIR PARASITICS

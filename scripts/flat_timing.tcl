@@ -466,59 +466,11 @@ foreach name {FLOW_HOME PDK_ROOT} {
 }
 
 # PARTITION BUDGETS
-# The budgets are read from the partition's SDC in an interpreter of their
-# own, so that a revised budget needs no change here.
-set reader [interp create -safe]
-$reader eval {
-  set budgets {}
-  proc unknown {args} { return "" }
-  proc source {args} { return "" }
-  proc get_ports {args} { return [lindex $args end] }
-  proc get_clocks {args} { return [lindex $args end] }
-  proc at_mean_arrival {clock} { return [list -clock $clock] }
-  proc create_clock {args} {
-    lappend ::budgets [list clock [dict get [lrange $args 0 end-1] -period] [lindex $args end]]
-  }
-  proc set_case_analysis {value ports} {
-    lappend ::budgets [list case $value $ports]
-  }
-  proc set_clock_uncertainty {args} {
-    set sides [lmap side {setup hold} {expr {"-$side" in $args ? $side : [continue]}}]
-    foreach side [expr {[llength $sides] ? $sides : {setup hold}}] {
-      lappend ::budgets [list uncertainty $side [lindex $args end-1] [lindex $args end]]
-    }
-  }
-  proc set_input_delay {args} { record input $args }
-  proc set_output_delay {args} { record output $args }
-  proc record {direction words} {
-    foreach side {max min} {
-      set index [lsearch -exact $words -$side]
-      if {$index >= 0} {
-        lappend ::budgets [list $direction $side [lindex $words $index+1] [lindex $words end]]
-      }
-    }
-  }
-}
-set channel [open $partition_sdc r]
-if {[catch {$reader eval [read $channel]} message]} {
-  fail "$partition_sdc could not be read for its budgets: $message"
-}
-close $channel
-set budget_lines [$reader eval {set budgets}]
-interp delete $reader
-
-proc budget_of {lines direction port {side ""}} {
-  set found ""
-  foreach line $lines {
-    lassign $line kind
-    if {$kind ne $direction || ($side ne "" && [lindex $line 1] ne $side)} continue
-    foreach pattern [lindex $line end] {
-      if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} {
-        set found [lindex $line end-1]
-      }
-    }
-  }
-  return $found
+# Read from the partition's SDC by scripts/sdc_budgets.tcl, so that a revised
+# budget needs no change here.
+source [file join [file dirname [info script]] sdc_budgets.tcl]
+if {[catch {read_sdc_budgets $partition_sdc} budget_lines]} {
+  fail $budget_lines
 }
 
 # The abstract writes the function-mode constraints that the routed
