@@ -205,16 +205,18 @@ ci:
 RUN ?=
 FLAT_TIMING = scripts/flat_timing.sh $(if $(RUN),--run '$(RUN)') build/flat
 LEVEL_MAKE = env -u MAKEFLAGS $(addprefix -u ,$(SETTINGS)) $(MAKE) --no-print-directory THREADS=$(THREADS)
+# make signoff SIGNOFF_ARGS=--record writes both runs' figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff:
 	@mkdir -p build/signoff
 	@failed=(); \
 	$(LEVEL_MAKE) abstract LEVEL=sde_correlator || { echo "make signoff: FAIL  sde_correlator build"; exit 1; }; \
-	signoff run -j 6 signoff/sde_correlator.toml > build/signoff/sde_correlator.log 2>&1 & partition=$$!; \
+	signoff run -j 6 $(SIGNOFF_ARGS) signoff/sde_correlator.toml > build/signoff/sde_correlator.log 2>&1 & partition=$$!; \
 	$(LEVEL_MAKE) final LEVEL=priego_sde || failed+=("priego_sde build"); \
 	wait $$partition; partition_status=$$?; \
 	tail -n 60 build/signoff/sde_correlator.log; \
 	scripts/signoff_verdict.sh sde_correlator build/signoff/sde_correlator.log $$partition_status || failed+=("sde_correlator sign-off"); \
-	signoff run signoff/priego_sde.toml 2>&1 | tee build/signoff/priego_sde.log; \
+	signoff run $(SIGNOFF_ARGS) signoff/priego_sde.toml 2>&1 | tee build/signoff/priego_sde.log; \
 	scripts/signoff_verdict.sh priego_sde build/signoff/priego_sde.log $${PIPESTATUS[0]} || failed+=("priego_sde sign-off"); \
 	$(MAKE) --no-print-directory own-checks || failed+=("own checks"); \
 	if [ $${#failed[@]} -gt 0 ]; then \
