@@ -3,7 +3,7 @@ Priego-SDE integration
 
 Priego-SDE (top level ``priego_sde``) is a hard block that matches image corners between the two eyes of a rectified stereo pair. It takes a pixel stream and a corner stream on the core clock ``clk`` (120 MHz), keeps the last 16 rows of both eyes in eight 512x64 SRAMs, hands each corner to one of four placed copies of the correlator partition ``sde_correlator`` and returns one 64-bit result for every corner, 852 core cycles after the corner was taken (8 lanes). Thresholds and frame size sit behind an AHB-Lite slave on the fabric clock ``hclk``. The block is built in IHP SG13G2 on one supply, with signals on Metal2 to Metal5 and power on TopMetal1 and TopMetal2. Port behaviour, the result word and the registers are given in the interface note.
 
-Figures are from run r12 (commit 276c218), the best top run recorded so far, unless a row names another run. Pin positions are computed from the top's floorplan script at commit edc4105 and have not yet been read back from a routed database. The placed database of the top build that followed edc4105 shows the same positions, but it is not a recorded run, and the positions must be checked again against the DEF of the run that is handed off.
+Figures are from run r17, the run that is handed off, unless a row names another run. r17's ECO and final stages ran from commit fc6e6f5, and its sign-off figures come from the closing run of ``make signoff`` on that commit (run records, "Run r17"). Pin positions come from the top's floorplan script and were read back from r17's routed DEF: every pin, layer and step below matches.
 
 Outline and pins
 ----------------
@@ -12,7 +12,7 @@ The die is 3,392.16 x 2,245.32 um (7,616,485 um2). The core lies 9.60 um inside 
 
 Pins are spread in the order listed, from the lower coordinate up and buses from bit 0. The layer alternates from pin to pin, starting with the first layer named. Each pin is 0.20 um wide (the layer's width) and 1.0 um deep at the die edge.
 
-.. list-table:: Pins by edge, from the floorplan script
+.. list-table:: Pins by edge, from the floorplan script and r17's DEF
    :header-rows: 1
 
    * - edge
@@ -41,7 +41,7 @@ Pins are spread in the order listed, from the lower coordinate up and buses from
      -
      -
 
-.. list-table:: Clock, reset and test pins, from the floorplan script
+.. list-table:: Clock, reset and test pins, from the floorplan script and r17's DEF
    :header-rows: 1
 
    * - pin
@@ -75,7 +75,7 @@ Pins are spread in the order listed, from the lower coordinate up and buses from
 
 The west pins enter in the gap between the middle bank pairs (banks 3 and 4), the only place where every layer crosses the bank column. The east pins face the spine between the two partition rows, and the north pins come down onto the top column.
 
-Note that run r12 was built with a middle gap of 35.46 um, so its west pins sat at y 1,108.38 to 1,131.48 um, 0.42 um apart. From commit edc4105 the gap is 100 um (``FLOORPLAN_PIN_GAP``), which gives the spread above. That floorplan has not been run yet. The east and north pins did not move.
+Runs up to r12 had a middle gap of 35.46 um, so the west pins sat at y 1,108.38 to 1,131.48 um, 0.42 um apart. From commit edc4105 the gap is 100 um (``FLOORPLAN_PIN_GAP``), which gives the spread above (runs r14 and r17). The east and north pins did not move.
 
 Some pins are constant or unread by design: ``hreadyout`` is always high, ``hresp`` always OKAY and ``res_data[63:62]`` always 0, while ``htrans[0]`` and ``hwdata[31:27]`` are not read. The ID register reads 0x5344_0801 in this build, since ``LANES`` is 8. The interface note gives the value for 16 lanes.
 
@@ -103,7 +103,12 @@ Clocks
 
 The two clocks are asynchronous. Each has its own tree inside the block, built with a fanout limit of 8. Clock gates (``sg13g2_slgcp_1``) sit on the lanes, the normalizer, the refinement, each bank's capture registers and each crossbar stage, with ``scan_en`` as their test enable. Jitter beyond the uncertainty above is not covered by sign-off.
 
-Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin, so the SoC must balance its own registers at each interface against that arrival. The top's insertion delay is not recorded for r12. As an estimate, the flow's report after the tree in run r7 put the top's register clock arrivals at 3.25 to 4.19 ns at the slow corner, and the release run's flat timing read a ``clk`` spread of 1.48 ns at the slow corner over both levels' registers.
+Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin, so the SoC must balance its own registers at each interface against that arrival. Flat timing of r17's extracted database (both levels) reads:
+
+- at the slow corner, ``clk`` reaches the registers of both levels at 3.687 to 4.706 ns (mean 4.196 ns) and the SRAMs at 2.930 to 4.418 ns; the banks lead their capture registers by design;
+- the registers' mean is 4.094 ns in the top, and 4.273, 4.169, 4.262 and 4.180 ns in u_corr0 to u_corr3;
+- at the fast corner, all sinks lie at 1.306 to 2.049 ns (mean 1.876 ns);
+- ``hclk`` reaches its 180 sinks at 0.540 to 0.557 ns (slow) and 0.222 to 0.235 ns (fast).
 
 Resets
 ------
@@ -186,7 +191,7 @@ Every flop is a scan flop, on 20 chains. A chain holds flops of one clock only a
    * - chains
      - flops
      - shift clock
-     - length (run r7)
+     - length (run r17)
    * - 0 to 15
      - chain 4i + k is chain k of ``u_corr``\ i
      - ``clk``
@@ -200,7 +205,7 @@ Every flop is a scan flop, on 20 chains. A chain holds flops of one clock only a
      - ``hclk``
      - 180
 
-The lengths were read in run r7 and are not recorded for r12. The top's chains are stitched after placement, so their order follows the layout of each run.
+The lengths are r17's (the same as r7's). The top's chains are stitched after placement, so their order follows the layout of each run.
 
 Shift is done as follows:
 
@@ -211,7 +216,7 @@ Shift is done as follows:
 
 In function mode ``scan_en`` and ``test_mode`` must be 0. Neither is timed as data in either mode, so both must be static while the clocks run.
 
-Our shift simulation (``scan_shift.py`` with the scan shift bench) drives ``clk`` and ``hclk`` from one 40 ns clock, holds ``rst_n``, ``hresetn``, ``scan_en`` and ``test_mode`` high and every other input low, changes ``scan_in`` on the falling edge and samples ``scan_out`` 1 ns before the rising edge. It passed all 20 chains on the final netlists of r12 and r13, and all 4 partition chains in the release run. Capture is not covered (see the open items).
+Our shift simulation (``scan_shift.py`` with the scan shift bench) drives ``clk`` and ``hclk`` from one 40 ns clock, holds ``rst_n``, ``hresetn``, ``scan_en`` and ``test_mode`` high and every other input low, changes ``scan_in`` on the falling edge and samples ``scan_out`` 1 ns before the rising edge. It passed all 20 chains of the top and all 4 of the partition on the final netlists in the closing run of ``make signoff`` (fc6e6f5). Capture is not covered (see the open items).
 
 Power
 -----
@@ -249,42 +254,37 @@ The block has one supply, ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and ``VDDARRA
 
 Each set of straps starts a quarter pitch from the core edge. From commit a2d7171 the flow also puts a via stack on every rail crossing that the grid leaves bare beside the banks (``PDN_RAIL_VIAS``).
 
-The placed database of the top build that followed edc4105 (not a recorded run) holds 22 TopMetal2 pin straps for each net, 4.0 um wide, running the width of the core from x 9.60 to 3,382.56 um. Their centres lie at y 32.76 + 100.8 n um for ``VSS`` and 83.16 + 100.8 n um for ``VDD`` (n from 0 to 21).
+r17's routed DEF holds 22 TopMetal2 pin straps for each net, 4.0 um wide, running the width of the core from x 9.60 to 3,382.56 um. Their centres lie at y 32.76 + 100.8 n um for ``VSS`` and 83.16 + 100.8 n um for ``VDD`` (n from 0 to 21).
 
 TopMetal2 is the kit's top metal, so the SoC can reach these pins only on TopMetal2 itself, by carrying its straps onto them across the 9.60 um margin at the west and east edges. How the SoC's grid meets them is not yet defined.
 
 Sign-off solves the static drop at the typical corner in function mode, feeding each net at the block's TopMetal2 pins. The plan shares the budget as 1.5 % of the supply in the partition and 1.5 % at the top, because their drops add (plan, section "Timing and power budgets"). The block's own drop is therefore at most 3 % (36 mV at 1.2 V), and the SoC's drop to the pins comes on top of it.
 
-.. list-table:: Static IR drop
+.. list-table:: Static IR drop, sign-off, closing run of ``make signoff`` (fc6e6f5)
    :header-rows: 1
 
    * - level
-     - run, commit
+     - run
      - drop
      - limit
      - state
    * - top
-     - r12, 276c218
-     - 1.56 % on ``VDD``, worst at a diode in the middle gap
+     - r17
+     - 0.18 % (2.13 mV), ``VDD`` and ``VSS`` both solved, with the rail via stacks
      - 1.5 %
-     - fails
-   * - top
-     - r13, a2d7171
-     - ``VDD`` 0.17 % (2.1 mV), ``VSS`` not solved
-     - 1.5 %
-     - estimate, run stopped
+     - passes
    * - partition
-     - r7, f1f67e5
-     - 0.17 %
+     - r16
+     - 0.17 % (2.06 mV)
      - 1.5 %
      - passes
    * - block, top and partition added
-     - r12 and r7
-     - 1.73 %
+     - r17 and r16
+     - 0.35 %
      - 3 %
      - 
 
-Sign-off read 239.16 mW for the block in r12, which counts each partition at its own sign-off power (47.47 mW, run r7).
+Sign-off read 239.58 mW for the block in the closing run, counting each partition at its own sign-off power of 47.49 mW.
 
 Keep-outs and halos
 -------------------
@@ -292,17 +292,17 @@ Keep-outs and halos
 - Every bank and every partition has a 15 um halo (``FLOORPLAN_HALO``), and the rows are cut back by it.
 - The 29.76 um channel between the west and east partitions holds no cells.
 - West of the top column, cells may stand only in the channels inside each bank pair and in the west 120 um of the middle gap (``FLOORPLAN_PIN_ROOM``), which holds the west pins' buffers; the rest of the gap is blocked.
-- Signals use Metal2 to Metal5, and the grid uses Metal1, Metal5 over the banks, TopMetal1 and TopMetal2, so no layer is free over the block. No abstract of the top is written (see the timing views below), so the SoC must treat the whole outline as blocked on every layer up to TopMetal2, except at the pins.
+- Signals use Metal2 to Metal5, and the grid uses Metal1, Metal5 over the banks, TopMetal1 and TopMetal2, so no layer is free over the block. The top's LEF abstract (``make top-views``) therefore blocks the whole outline on every layer up to TopMetal2, except at the pins.
 - The flow sets no keep-out outside the die. The banks stand 9.60 um inside the west edge, and the partitions stand at the core edge on the east, north and south sides.
 
 Timing views
 ------------
 
-For the top, the flow writes the final database, the DEF, the netlist with and without supply pins, the GDS, and the extracted SPEF at nominal with one copy for each corner (capacitance scaled by 1.12 at slow, 1.0 at typical and 0.88 at fast). It writes no LEF abstract and no Liberty model of the top, since the abstract stage runs only for a hardened block and its obstruction step expects every pin on the south edge. For the partition, the abstract stage writes the LEF, a Liberty model at slow, typical and fast (each in a session of its own), the netlist, the three SPEFs and the SDC in function mode.
+For the top, the flow writes the final database, the DEF, the netlist with and without supply pins, the GDS, and the extracted SPEF at nominal with one copy for each corner (capacitance scaled by 1.12 at slow, 1.0 at typical and 0.88 at fast). ``make top-views`` writes the top's LEF abstract and a Liberty model at slow, typical and fast, each in a session of its own, from the final database (``scripts/top_views.tcl``); ``make handoff`` collects them with the rest. For the partition, the abstract stage writes the LEF, a Liberty model at slow, typical and fast (each in a session of its own), the netlist, the three SPEFs and the SDC in function mode.
 
 Sign-off times the flat layout, with the partitions by their Liberty models, in both modes at three corners. The SRAMs' fast Liberty is the kit's at 1.32 V and -55 C, while the standard cells' is at -40 C. The flow's own sessions load only slow and fast.
 
-.. list-table:: Worst slack by mode and corner, sign-off, run r12
+.. list-table:: Worst slack by mode and corner, sign-off, closing run of ``make signoff`` (fc6e6f5), run r17
    :header-rows: 1
 
    * - mode
@@ -311,30 +311,30 @@ Sign-off times the flat layout, with the partitions by their Liberty models, in 
      - hold (ns)
    * - func
      - slow_1p08V_125C
-     - +0.326
-     - +0.004
+     - +0.194
+     - +0.244
    * - func
      - typ_1p20V_25C
-     - +1.887
-     - -0.019
+     - +1.816
+     - +0.155
    * - func
      - fast_1p32V_m40C
-     - +2.771
-     - -0.041
+     - +2.670
+     - +0.100
    * - shift
      - slow_1p08V_125C
-     - +7.149
-     - +0.005
+     - +7.193
+     - +0.244
    * - shift
      - typ_1p20V_25C
-     - +7.617
-     - -0.019
+     - +7.640
+     - +0.155
    * - shift
      - fast_1p32V_m40C
-     - +7.882
-     - -0.041
+     - +7.894
+     - +0.100
 
-The hold misses are inside the block, on load crossbar scan inputs, and appear in both modes. They are listed under the open items.
+Every partition port, in all four contexts, meets its revised budget in flat timing of r17 at both corners and in both modes (table in the run records, ``r17_ports.rst``). The partition's Liberty model is optimistic at inputs with slow edges, by up to 0.596 ns in setup at slow (u_corr1 ``job_data[43]``) and 0.076 ns in hold at fast. A top timed with the model alone should keep that much margin at those pins, or be timed flat.
 
 Port constraints
 ----------------
@@ -458,51 +458,26 @@ The driving cell stands for the repeater that the SoC puts at each input pin, an
 Open items
 ----------
 
+Both levels are SIGNOFF PASS in the closing run of ``make signoff`` (fc6e6f5), with every own check passing. What stays open for the SoC:
+
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
      - source
-   * - top hold
-     - r12 -0.041 ns at fast, 3 to 6 endpoints into load crossbar scan inputs. r13 -0.053 ns, one endpoint. A hold ECO that routes only the nets it touches is not written
-     - sign-off pending list, overview ("Closed and open")
-   * - top setup
-     - r12 +0.326 ns. r13 -2.32 ns at three corner-data ports, from hold delay cells set between the ports and their buffers. The flow now leaves port nets out of repair, and this has not been run
-     - sign-off pending list, run r13
-   * - slew and load at the ports
-     - r12 none. r13 up to 3.39 ns (limit 2.51) and 519 fF (limit 300) at the same three delay cells
-     - sign-off pending list
-   * - static IR drop at the top
-     - r12 1.56 % against 1.5 %. r13 solved ``VDD`` only (0.17 %, estimate)
-     - sign-off pending list, run r13
-   * - mutants at the top
-     - 24 of 30 caught against a bar of 26
-     - sign-off pending list
-   * - strict antenna deck
-     - three partition input gates above the ratio of 220 on r8's GDS, not run on r12, not checked by sign-off
-     - overview ("Closed and open"), run record of r9 to r12
-   * - DRC and LVS
-     - pass in r12, not run in r13
-     - run r13
-   * - partition ports against their budgets, flat timing
-     - r12 7 bits below budget, worst -0.064 ns at ``u_corr3`` ``ld_rsp_valid`` (fast). r13 8 bits, worst -0.061 ns
-     - overview ("Targets and results"), run r13
-   * - pin gap of 100 um
-     - committed at edc4105, not yet run. The west pin positions above come from it
-     - top floorplan script
-   * - abstract and Liberty model of the top
-     - not written by the flow
-     - abstract stage of the flow
+   * - release 1.0
+     - not yet tagged: ``make signoff``, ``make handoff`` and ``signoff run --release`` on the commit that holds the recorded figures have not run
+     - overview ("Closed and open")
+   * - timing model of the partition
+     - optimistic at inputs with slow edges, by up to 0.596 ns in setup at slow and 0.076 ns in hold at fast (r17)
+     - run record of r17
    * - scan capture and test patterns
      - capture (``scan_en`` low, ``test_mode`` high) is not timed in any mode, and no test patterns or fault coverage exist
      - both modes' SDC
-   * - clock insertion delay
-     - not recorded for r12
-     - run record of r9 to r12
    * - supply connection to the SoC
      - pins are on TopMetal2, the top metal, and stop at the core edge. The SoC's connection to them is not defined
      - power grid settings
-   * - ``make signoff`` exit status
-     - exits 0 when sign-off ends SIGNOFF OPEN, so its verdict lines are its result
-     - overview ("Closed and open")
+   * - antenna rule at the partition inputs
+     - sign-off cannot check it (the abstract has no ANTENNAGATEAREA); the kit notes' stricter deck on the top's final GDS stands in, with no gate over a ratio of 220
+     - own checks of the closing run

@@ -251,7 +251,7 @@ Top
 Final floorplan
 ~~~~~~~~~~~~~~~
 
-The table gives the floorplan of the best top run recorded so far. Each row names the run and the record that it was read from, so that a row can be replaced when a later run is recorded. A figure marked as derived or as from the floorplan script was not read from a committed record.
+The table gives the floorplan of run r17, the run that is handed off. Each row names the run and the record that it was read from, so that a row can be replaced when a later run is recorded. A figure marked as derived or as from the floorplan script was not read from a committed record.
 
 .. list-table:: Floorplan figures
    :header-rows: 1
@@ -262,28 +262,28 @@ The table gives the floorplan of the best top run recorded so far. Each row name
      - read from
    * - top die
      - 3,392.16 x 2,245.32 um, 7,616,485 um2, ratio 1.51
-     - r12, 276c218
+     - r17, closing run (fc6e6f5)
      - run table, sign-off figures (``die_area_um2``)
    * - top core
-     - 7,522,380 um2, 3,372.96 x 2,230.20 um inside margins of 9.60 and 7.56 um
-     - r12, 276c218
+     - 7,522,375 um2, 3,372.96 x 2,230.20 um inside margins of 9.60 and 7.56 um
+     - r17, closing run (fc6e6f5)
      - sign-off figures (``core_area_um2``); the sides from the flow settings
    * - partition die
      - 1,171.68 x 1,024.38 um, 1,200,246 um2
-     - r7, f1f67e5 (unchanged up to r13)
+     - r16, closing run (unchanged since r7)
      - run table, sign-off figures of the partition
    * - top standard-cell area, placed
-     - 483,231 um2
-     - r12, 276c218
+     - 473,355 um2
+     - r17, closing run (fc6e6f5)
      - sign-off figures (``cell_area_um2``)
    * - top macro area
      - 6,001,801 um2 (eight banks of 784.48 x 191.34 um, four partitions)
      - 
      - derived from the macro outlines
    * - top utilization, cells and macros over the core
-     - 86.2 %
-     - r12, 276c218
-     - derived from the two areas above, not a recorded figure
+     - 86.1 %
+     - r17, closing run (fc6e6f5)
+     - sign-off figures (``utilisation_pct``)
    * - top starting utilization, cells with scan flops over the rows
      - 29.0 %
      - r2, f80e6cd
@@ -293,15 +293,15 @@ The table gives the floorplan of the best top run recorded so far. Each row name
      - r5, 651337d
      - run record r5
    * - partition standard-cell area, placed
-     - 606,935 um2
-     - r7, f1f67e5
+     - 608,898 um2
+     - r16, closing run (fc6e6f5)
      - sign-off figures of the partition
    * - outline ratio, plain channel, spine, bank channels
      - 1.511, 29.76 um, 181.44 um, 61.92 um
-     - r7, 4ba648d
-     - ``check_floorplan.tcl`` (passed again in r13, figures not recorded)
+     - r17, closing run (fc6e6f5)
+     - ``check_floorplan.tcl`` in the closing run's own checks
 
-.. list-table:: Macro placement of run r12, lower-left corners, from the floorplan script at 276c218
+.. list-table:: Macro placement of run r17, lower-left corners, read from its routed DEF
    :header-rows: 1
 
    * - instance
@@ -326,22 +326,22 @@ The table gives the floorplan of the best top run recorded so far. Each row name
      - MX
    * - banks 0 and 1
      - 9.60
-     - 1,874.88 and 1,621.62
+     - 1,905.12 and 1,651.86
      - R0 and MX
    * - banks 2 and 3
      - 9.60
-     - 1,391.04 and 1,137.78
+     - 1,421.28 and 1,168.02
      - R0 and MX
    * - banks 4 and 5
      - 9.60
-     - 910.98 and 657.72
+     - 880.74 and 627.48
      - R0 and MX
    * - banks 6 and 7
      - 9.60
-     - 427.14 and 173.88
+     - 396.90 and 143.64
      - R0 and MX
 
-In r12 the middle gap between banks 3 and 4 was 35.46 um, one row between the halos. From run r14 (commit 1671bc5) it is 100 um, and only its west 120 um is open to cells, so that the port buffers and repair on their nets find room beside the pins; with the whole gap open, legalization after the tree had filled it with the column's logic. The banks then stand at 1,905.12, 1,651.86, 1,421.28, 1,168.02, 880.74, 627.48, 396.90 and 143.64 um (banks 0 to 7, from the floorplan script), and the column is 1,952.82 um tall. The partitions do not move.
+Up to r12 the middle gap between banks 3 and 4 was 35.46 um, one row between the halos, and the banks of the north half stood 30.24 um lower and those of the south half 30.24 um higher. From run r14 (commit 1671bc5) the gap is 100 um, and only its west 120 um is open to cells, so that the port buffers and repair on their nets find room beside the pins; with the whole gap open, legalization after the tree had filled it with the column's logic. The column is 1,952.82 um tall. The partitions did not move.
 
 RTL freeze
 ----------
