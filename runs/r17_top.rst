@@ -71,7 +71,7 @@ The script exits 1 on any optimistic pin, at a tolerance of 0. The LEF abstract 
 
 The kit notes' stricter antenna deck (``scripts/strict_antenna.sh``) ran on the GDS of attempt 3, since attempt 4 added only 12 delay cells and their nets. It found no gate over a ratio of 220 and four gate shapes between the kit's 200 and 220 (899 s). The closing run ran the deck on both final GDS again.
 
-Mutants at the top. signoff 1.6d sets aside, by its rule, a survivor whose change shows only at a RAM's idle pins, in unused reads or in scan mode, if a proof settles it in time. For the peak search's corner-start mutant in u_corr3, that proof took 33.4 s of CPU in a run of the mutants check alone, and ran out at the 38 s limit in the whole run. With the mutant set aside and another drawn, the bench caught 26 of 30. Left a survivor, the bench caught 25 of 30, against a bar of 26. The top's ``patience`` is now 6, which doubles the tools' time-outs.
+Mutants at the top. signoff 1.6d sets aside, by its rule, a survivor whose change shows only at a RAM's idle pins, in unused reads or in scan mode, if a proof settles it in time. For the peak search's corner-start mutant in u_corr3, that proof took 33.4 s of CPU in a run of the mutants check alone, and ran out at the 38 s limit in the whole run. With the mutant set aside and another drawn, the bench caught 26 of 30. Left a survivor, the bench caught 25 of 30, against a bar of 26. Raising the top's ``patience`` from 3 to 6 (fc6e6f5) did not lift that limit: the proof ran under ``prlimit --cpu=38`` at both. The closing run and CI on aecd090 made the set-aside; the first release attempt on aecd090 did not (25 of 30) and was stopped. The limit turns on machine load, which the design cannot change, so ``signoff/pending`` holds a ``tool:`` row for the top's mutants, with the argument that the mutant changes no port, and ``patience`` is back at 3.
 
 Closing run. ``make signoff SIGNOFF_ARGS=--record`` ran once from a clean clone of fc6e6f5, with an empty home folder and 8 threads; its build folder held the databases above. Every stage of both levels reported its inputs unchanged. The run took 3,397 s and ended::
 

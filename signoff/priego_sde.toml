@@ -1,6 +1,6 @@
 include = "signoff/priego_sde.limits.toml"
 design = "designs/priego_sde.json"
-patience = 6
+patience = 3
 
 [files]
 synth = "build/priego_sde/1_synth.v"

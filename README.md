@@ -32,7 +32,7 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 | top DRC and LVS | signoff | both pass, on the database with the rail via stacks | closing run, fc6e6f5 |
 | top power | | 239.58 mW, each partition at its own 47.49 mW | closing run, fc6e6f5 |
 | top global and detailed route | no overflow, no violation | none; 0 violations, no antenna violation | r17 (flow 0f3d90d) |
-| top mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 16 of 20 (signoff 1.6d sets aside the peak search's corner-start mutant by its rule, once its proof finishes, and draws another) | closing run, fc6e6f5 |
+| top mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 16 of 20 (signoff 1.6d sets aside the peak search's corner-start mutant by its rule, once its proof finishes, and draws another). The proof is capped at 38 s of CPU and takes about 33 s, so it ran out in the first release attempt (25 of 30); `signoff/pending` holds a `tool:` row for it | closing run, fc6e6f5; release attempt on aecd090 |
 | top scan shift on the final netlist | every chain | 20 of 20 chains at the top and 4 of 4 in the partition | `scripts/scan_shift.py`, closing run |
 | partition ports against their revised budgets, flat timing | every bit, setup at slow and hold at fast | every bit in all four contexts within budget at both corners and in both modes; least margins +0.072 ns hold (u_corr3 `ld_bank[0]`, slow) and +0.646 ns setup; flat setup +0.088 ns at slow, hold +0.020 ns at fast; table `runs/r17_ports.rst` | `scripts/flat_timing.sh`, r17, fc6e6f5 (and again in the closing run) |
 | bank clock no later than its capture registers | every bank | 8 of 8, both corners and modes | `scripts/flat_timing.sh`, r17 |
@@ -63,7 +63,7 @@ Open:
 
 - Release 1.0: `make signoff` from a clean checkout of the release commit, `make handoff` on it, `signoff run --release` at both levels and the tag `v1.0`.
 - The timing model is optimistic at partition inputs with slow edges (above). The top's sign-off times the partitions by these models and flat timing covers the difference; a model with slew-dependent constraints would close it.
-- `signoff/pending` is empty.
+- `signoff/pending` holds one row, a `tool:` row for the top's mutants: the sign-off rule that sets aside the peak search's corner-start mutant has a fixed 38 s CPU limit on its proof, which took about 33 s, so the count is 26 of 30 in some runs and 25 of 30 in others. The mutant changes no port in any mode (the row gives the argument), and the bench stands in.
 
 ## Use
 
