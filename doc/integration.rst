@@ -458,7 +458,7 @@ The driving cell stands for the repeater that the SoC puts at each input pin, an
 Open items
 ----------
 
-Both levels are SIGNOFF PASS in the closing run of ``make signoff`` (fc6e6f5), with every own check passing. What stays open for the SoC:
+Both levels are SIGNOFF PASS in the closing run of ``make signoff`` (fc6e6f5), with every own check passing. In the release run (4e5b185, ``v1.0``) the top is SIGNOFF OPEN on one item. What stays open for the SoC:
 
 .. list-table::
    :header-rows: 1
@@ -466,8 +466,8 @@ Both levels are SIGNOFF PASS in the closing run of ``make signoff`` (fc6e6f5), w
    * - item
      - state
      - source
-   * - release 1.0
-     - not yet tagged: ``make signoff``, ``make handoff`` and ``signoff run --release`` on the commit that holds the recorded figures have not run
+   * - release 1.0 (4e5b185)
+     - the top is SIGNOFF OPEN in the release run on its mutants (25 of 30 against 26), because sign-off's proof that sets aside the corner-start mutant ran out at its 38 s CPU limit. The mutant changes no port. The partition passed ``signoff run --release``; the top's was not run
      - overview ("Closed and open")
    * - timing model of the partition
      - optimistic at inputs with slow edges, by up to 0.596 ns in setup at slow and 0.076 ns in hold at fast (r17)

@@ -40,10 +40,17 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 | timing model against flat timing | reported | largest difference 2.897 ns (pessimistic, u_corr0 `rst_n`); optimistic by up to 0.596 ns in setup (u_corr1 `job_data[43]`, slow, input slew that single-valued constraints ignore) and 0.076 ns in hold (u_corr0 `ld_rsp_valid`, fast) | `scripts/model_timing.py`, r17, fc6e6f5 |
 | LEF abstract against GDS | pins, layers, obstructions | every check passes, at the block's origin and at its four placed instances in the top | `scripts/check_abstract.py`, r17 |
 | `make signoff` from a clean checkout | both levels SIGNOFF PASS, every own check passing | `make signoff: PASS`, 3,397 s | closing run, fc6e6f5 |
+| release run: `make signoff` on the release commit | both levels SIGNOFF PASS, every own check passing | partition SIGNOFF PASS (and `--release` PASS), top SIGNOFF OPEN on mutants (tool row), own checks pass; `make signoff: FAIL`, 3,631 s | release run, 4e5b185 (`v1.0`) |
 
 ## Closed and open
 
-Both levels are SIGNOFF PASS in the closing run of `make signoff` on fc6e6f5, and every own check passed there. Release 1.0 is not yet tagged: a release asks for `make signoff` and `signoff run --release` on a commit that holds these recorded figures, and that run has not been made.
+Release 1.0 is commit 4e5b185, tagged `v1.0` (`runs/release_1.0.rst`). It is not signed off at the top in the release run. On the release commit, `make signoff` from a clean checkout gave these verdicts:
+
+- the partition is SIGNOFF PASS, and so is its `signoff run --release`;
+- the top is SIGNOFF OPEN on one item, its mutants (25 of 30, bar 26). The proof behind sign-off's set-aside rule ran out at its fixed 38 s CPU limit (`tool:` row in `signoff/pending`);
+- every own check passed.
+
+The target ends `make signoff: FAIL`, because it passes only SIGNOFF PASS, so `signoff run --release` was not run at the top. In the closing run on fc6e6f5 the same databases were SIGNOFF PASS at both levels, and the proof finished there. The hand-off (`make handoff RUN=r17` on 4e5b185, 43 files) comes from run r17, the best routed database.
 
 Closed:
 
@@ -61,7 +68,7 @@ Closed:
 
 Open:
 
-- Release 1.0: `make signoff` from a clean checkout of the release commit, `make handoff` on it, `signoff run --release` at both levels and the tag `v1.0`.
+- The top's mutants in the release run: 25 of 30 against 26, where sign-off's set-aside proof of the corner-start mutant ran out at 38 s of CPU (it takes about 33 s). The mutant changes no port, and the argument is in `signoff/pending`. `signoff run --release` at the top waits for a run in which that proof finishes.
 - The timing model is optimistic at partition inputs with slow edges (above). The top's sign-off times the partitions by these models and flat timing covers the difference; a model with slew-dependent constraints would close it.
 - `signoff/pending` holds one row, a `tool:` row for the top's mutants: the sign-off rule that sets aside the peak search's corner-start mutant has a fixed 38 s CPU limit on its proof, which took about 33 s, so the count is 26 of 30 in some runs and 25 of 30 in others. The mutant changes no port in any mode (the row gives the argument), and the bench stands in.
 
