@@ -197,7 +197,11 @@ ci:
 # SIGN-OFF
 # Both levels from their sources to GDS, sign-off at each, then our own
 # checks. Each level is made with none of the other's settings. The
-# partition's sign-off runs on 6 cores while the top is built. Every step
+# partition's sign-off runs on 6 cores while the top is built, and the
+# top's on TOP_SIGNOFF_CORES: sign-off's proof that sets aside one of the
+# top's mutants is capped at 38 s of CPU; on all 15 cores the prover
+# reported 34.6 s (closing run) or ran out (release 1.0), on 8 it
+# reported 28.2 s. Every step
 # runs, and the target fails, naming the steps that failed, unless both
 # levels end SIGNOFF PASS and every own check passes. signoff exits 0 on
 # SIGNOFF OPEN, so each level's verdict line is read.
@@ -207,6 +211,7 @@ FLAT_TIMING = scripts/flat_timing.sh $(if $(RUN),--run '$(RUN)') build/flat
 LEVEL_MAKE = env -u MAKEFLAGS $(addprefix -u ,$(SETTINGS)) $(MAKE) --no-print-directory THREADS=$(THREADS)
 # make signoff SIGNOFF_ARGS=--record writes both runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
+TOP_SIGNOFF_CORES ?= 8
 signoff:
 	@mkdir -p build/signoff
 	@failed=(); \
@@ -216,7 +221,7 @@ signoff:
 	wait $$partition; partition_status=$$?; \
 	tail -n 60 build/signoff/sde_correlator.log; \
 	scripts/signoff_verdict.sh sde_correlator build/signoff/sde_correlator.log $$partition_status || failed+=("sde_correlator sign-off"); \
-	signoff run $(SIGNOFF_ARGS) signoff/priego_sde.toml 2>&1 | tee build/signoff/priego_sde.log; \
+	signoff run -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/priego_sde.toml 2>&1 | tee build/signoff/priego_sde.log; \
 	scripts/signoff_verdict.sh priego_sde build/signoff/priego_sde.log $${PIPESTATUS[0]} || failed+=("priego_sde sign-off"); \
 	$(MAKE) --no-print-directory own-checks || failed+=("own checks"); \
 	if [ $${#failed[@]} -gt 0 ]; then \
