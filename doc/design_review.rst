@@ -1,7 +1,7 @@
 Priego-SDE design review
 ========================
 
-The plan was reviewed before design work by reading it against the requirements, looking for cases that break it. Every finding below was worked through as a concrete case, the plan was changed, and each row names the test or run that covers it. Findings R1 to R12 come from the first review of the plan, S1 to S4 from a second review of the plan and requirements. The last column gives the result of that test or run on the latest run that recorded it. Bench, scan shift and floorplan results come from the closing run of ``make signoff`` on commit fc6e6f5 (RTL be3b836, run r17's databases), in which both levels ended SIGNOFF PASS and every own check passed. The release commit has not been run yet.
+The plan was reviewed before design work by reading it against the requirements, looking for cases that break it. Every finding below was worked through as a concrete case, the plan was changed, and each row names the test or run that covers it. Findings R1 to R12 come from the first review of the plan, S1 to S4 from a second review of the plan and requirements. The last column gives the result of that test or run on the latest run that recorded it. Bench, scan shift and floorplan results come from the closing run of ``make signoff`` on commit fc6e6f5 (RTL be3b836, run r17's databases), in which both levels ended SIGNOFF PASS and every own check passed. The release run of ``make signoff`` on the release commit df239cf (release 1.0.1, tag ``v1.0.1``) passed the same tests and checks on the same databases: both levels SIGNOFF PASS, every own check passing, and ``signoff run --release`` PASS at both levels.
 
 .. list-table::
    :header-rows: 1

@@ -458,7 +458,7 @@ The driving cell stands for the repeater that the SoC puts at each input pin, an
 Open items
 ----------
 
-Both levels are SIGNOFF PASS in the closing run of ``make signoff`` (fc6e6f5), with every own check passing. In the release run (4e5b185, ``v1.0``) the top is SIGNOFF OPEN on one item. What stays open for the SoC:
+Both levels are SIGNOFF PASS in the closing run of ``make signoff`` (fc6e6f5) and in the release run of release 1.0.1 (df239cf, ``v1.0.1``), with every own check passing, and ``signoff run --release`` passed at both levels there. In the first release run (4e5b185, ``v1.0``) the top was SIGNOFF OPEN on its mutants. What stays open for the SoC:
 
 .. list-table::
    :header-rows: 1
@@ -466,9 +466,9 @@ Both levels are SIGNOFF PASS in the closing run of ``make signoff`` (fc6e6f5), w
    * - item
      - state
      - source
-   * - release 1.0 (4e5b185)
-     - the top is SIGNOFF OPEN in the release run on its mutants (25 of 30 against 26), because sign-off's proof that sets aside the corner-start mutant ran out at its 38 s CPU limit. The mutant changes no port. The partition passed ``signoff run --release``; the top's was not run
-     - overview ("Closed and open")
+   * - top mutants in sign-off
+     - sign-off's proof that sets aside the corner-start mutant has a fixed 38 s CPU limit. It ran out on all 15 cores at release 1.0 (25 of 30 against 26, SIGNOFF OPEN), and finished on 8 cores at release 1.0.1 (26 of 30). The mutant changes no port
+     - overview ("Closed and open"), pending list
    * - timing model of the partition
      - optimistic at inputs with slow edges, by up to 0.596 ns in setup at slow and 0.076 ns in hold at fast (r17)
      - run record of r17

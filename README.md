@@ -17,7 +17,7 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 | latency less 4,160 / lanes | at most 380 | 852 - 520 = 332 | bench `workload`, closing run |
 | latency, one value for every corner | fixed | 852 cycles | bench, every run, closing run |
 | line and branch coverage | 90 % | partition 99.7 / 99.0 %, top 99.8 / 98.5 % | signoff coverage, closing run |
-| partition sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock not applicable in the clone, which has no lock beside it; `signoff lock` passes in the project) | closing run, fc6e6f5 (r16's databases) |
+| partition sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock not applicable in the clone, which has no lock beside it; `signoff lock` passes in the project); 30 checks with lock and record beside the lock, and `--release` PASS | closing run, fc6e6f5 (r16's databases); release 1.0.1, df239cf |
 | partition setup, slow / hold, fast, at sign-off | at least 0 | +0.453 / +0.020 ns | closing run, fc6e6f5 |
 | partition IR drop, power | 1.5 % | 0.17 %, 47.49 mW | closing run, fc6e6f5 |
 | partition starting utilization | 52 % | 53.3 % | r5, 651337d |
@@ -25,14 +25,14 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 | plain channel | at most 30 um | 29.76 um | check_floorplan, closing run |
 | partition cells (planned 18,000) | 1.5 x 36,000 | 31,297 synthesized | signoff size, closing run |
 | top cells (planned 13,000) | 1.5 x 26,000 | 10,190 synthesized | signoff size, closing run |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock not applicable in the clone, as above) | closing run, fc6e6f5 (r17's databases) |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock not applicable in the clone, as above); 31 checks with lock and record beside the lock, and `--release` PASS | closing run, fc6e6f5 (r17's databases); release 1.0.1, df239cf |
 | top setup, slow / hold, fast, at sign-off | at least 0 | +0.194 / +0.100 ns (r12: +0.326 / -0.041 ns) | closing run, fc6e6f5 |
 | top electrical (slew, load, fanout) and clock slew | signoff | all within their limits; clock pin slew 48.5 ps | closing run, fc6e6f5 |
 | top IR drop, static, VDD and VSS | 1.5 % | 0.18 % (2.13 mV), both nets solved, with the rail via stacks (r12: 1.56 %) | closing run, fc6e6f5 |
 | top DRC and LVS | signoff | both pass, on the database with the rail via stacks | closing run, fc6e6f5 |
 | top power | | 239.58 mW, each partition at its own 47.49 mW | closing run, fc6e6f5 |
 | top global and detailed route | no overflow, no violation | none; 0 violations, no antenna violation | r17 (flow 0f3d90d) |
-| top mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 16 of 20 (signoff 1.6d sets aside the peak search's corner-start mutant by its rule, once its proof finishes, and draws another). The proof is capped at 38 s of CPU and takes about 33 s, so it ran out in the first release attempt (25 of 30); `signoff/pending` holds a `tool:` row for it | closing run, fc6e6f5; release attempt on aecd090 |
+| top mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 16 of 20 (signoff 1.6d sets aside the peak search's corner-start mutant by its rule, once its proof finishes, and draws another). The proof is capped at 38 s of CPU. On all 15 cores the prover reported 34.6 s in the closing run and ran out at release 1.0 (25 of 30); `make signoff` now gives the top 8 cores, where it reported 29.0 s and, at `--release`, 28.3 s. `signoff/pending` keeps a `tool:` row for it | closing run, fc6e6f5; release 1.0, 4e5b185; release 1.0.1, df239cf |
 | top scan shift on the final netlist | every chain | 20 of 20 chains at the top and 4 of 4 in the partition | `scripts/scan_shift.py`, closing run |
 | partition ports against their revised budgets, flat timing | every bit, setup at slow and hold at fast | every bit in all four contexts within budget at both corners and in both modes; least margins +0.072 ns hold (u_corr3 `ld_bank[0]`, slow) and +0.646 ns setup; flat setup +0.088 ns at slow, hold +0.020 ns at fast; table `runs/r17_ports.rst` | `scripts/flat_timing.sh`, r17, fc6e6f5 (and again in the closing run) |
 | bank clock no later than its capture registers | every bank | 8 of 8, both corners and modes | `scripts/flat_timing.sh`, r17 |
@@ -40,37 +40,34 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 | timing model against flat timing | reported | largest difference 2.897 ns (pessimistic, u_corr0 `rst_n`); optimistic by up to 0.596 ns in setup (u_corr1 `job_data[43]`, slow, input slew that single-valued constraints ignore) and 0.076 ns in hold (u_corr0 `ld_rsp_valid`, fast) | `scripts/model_timing.py`, r17, fc6e6f5 |
 | LEF abstract against GDS | pins, layers, obstructions | every check passes, at the block's origin and at its four placed instances in the top | `scripts/check_abstract.py`, r17 |
 | `make signoff` from a clean checkout | both levels SIGNOFF PASS, every own check passing | `make signoff: PASS`, 3,397 s | closing run, fc6e6f5 |
-| release run: `make signoff` on the release commit | both levels SIGNOFF PASS, every own check passing | partition SIGNOFF PASS (and `--release` PASS), top SIGNOFF OPEN on mutants (tool row), own checks pass; `make signoff: FAIL`, 3,631 s | release run, 4e5b185 (`v1.0`) |
+| release run: `make signoff` on the release commit | both levels SIGNOFF PASS, every own check passing | `make signoff: PASS`, 2,902 s: partition SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks, lock and record among them), own checks pass | release 1.0.1, df239cf (`v1.0.1`) |
+| `signoff run --release` at each level | SIGNOFF PASS, nothing open | top SIGNOFF PASS, 31 checks, 645 s; partition SIGNOFF PASS, 30 checks, 540 s | release 1.0.1, df239cf (`v1.0.1`) |
+| release 1.0, the first release run | as above | partition SIGNOFF PASS (and `--release` PASS), top SIGNOFF OPEN on mutants (tool row), own checks pass; `make signoff: FAIL`, 3,631 s | release 1.0, 4e5b185 (`v1.0`) |
 
 ## Closed and open
 
-Release 1.0 is commit 4e5b185, tagged `v1.0` (`runs/release_1.0.rst`). It is not signed off at the top in the release run. On the release commit, `make signoff` from a clean checkout gave these verdicts:
+The design is signed off. Release 1.0.1 is commit df239cf, tagged `v1.0.1` (`runs/release_1.0.1.rst`). From a clean checkout beside the lock, `make signoff` ended `make signoff: PASS` in 2,902 s: both levels SIGNOFF PASS and every own check passing. `signoff run --release` then passed at both levels: the top with 31 checks, the partition with 30. The hand-off, `make handoff RUN=r17` on the same checkout, holds 43 files and comes from run r17.
 
-- the partition is SIGNOFF PASS, and so is its `signoff run --release`;
-- the top is SIGNOFF OPEN on one item, its mutants (25 of 30, bar 26). The proof behind sign-off's set-aside rule ran out at its fixed 38 s CPU limit (`tool:` row in `signoff/pending`);
-- every own check passed.
-
-The target ends `make signoff: FAIL`, because it passes only SIGNOFF PASS, so `signoff run --release` was not run at the top. In the closing run on fc6e6f5 the same databases were SIGNOFF PASS at both levels, and the proof finished there. The hand-off (`make handoff RUN=r17` on 4e5b185, 43 files) comes from run r17, the best routed database.
+Release 1.0.1 carries release 1.0's design and figures unchanged. Release 1.0 is commit 4e5b185, tagged `v1.0` (`runs/release_1.0.rst`). Its top ended SIGNOFF OPEN on its mutants (25 of 30), because sign-off's proof that sets aside one mutant ran out at its fixed 38 s CPU limit while all 15 cores were busy. Release 1.0.1 changes only two things: the top's sign-off in `make signoff` runs on 8 cores, and the pending row says why.
 
 Closed:
 
-- the specification (`doc/plan.rst`, `doc/interface.rst`) and its review (`doc/design_review.rst`, each finding with its test or run and its result in the closing run);
+- the specification (`doc/plan.rst`, `doc/interface.rst`) and its review (`doc/design_review.rst`, each finding with its test or run and its result in the closing run, which the release run on df239cf passed again);
 - the reference model, and the RTL at both levels (frozen at be3b836);
 - the top-level testbench with coverage in CI;
 - constraints for both modes at both levels;
 - the four-state reset simulation and the scan shift simulation;
 - the partition from RTL to GDS with its views, on port budgets revised once from flat timing (before and after tables in `doc/plan.rst`);
 - the top from RTL to GDS on those views, with partition clocks balanced to the top's registers and an ECO on extracted values that holds each partition input to its budget (run r17, `runs/r17_top.rst`);
-- the hand-off views (`make handoff RUN=r17`, 43 files with a manifest, commit fc6e6f5);
+- the hand-off views (`make handoff RUN=r17`, 43 files with a manifest, release commit df239cf);
 - the integration note for chip integration (`doc/integration.rst`).
 
 `make signoff` and `make own-checks` fail unless both levels end SIGNOFF PASS and every own script passes (`scripts/signoff_verdict.sh`). `scripts/flat_timing.sh` fails on any port below budget or any negative slack; it did so on r17's database before the ECO's budget step (4 bit rows of `ld_rsp_valid`, hold at slow).
 
 Open:
 
-- The top's mutants in the release run: 25 of 30 against 26, where sign-off's set-aside proof of the corner-start mutant ran out at 38 s of CPU (it takes about 33 s). The mutant changes no port, and the argument is in `signoff/pending`. `signoff run --release` at the top waits for a run in which that proof finishes.
 - The timing model is optimistic at partition inputs with slow edges (above). The top's sign-off times the partitions by these models and flat timing covers the difference; a model with slew-dependent constraints would close it.
-- `signoff/pending` holds one row, a `tool:` row for the top's mutants: the sign-off rule that sets aside the peak search's corner-start mutant has a fixed 38 s CPU limit on its proof, which took about 33 s, so the count is 26 of 30 in some runs and 25 of 30 in others. The mutant changes no port in any mode (the row gives the argument), and the bench stands in.
+- `signoff/pending` holds one row, a `tool:` row for the top's mutants. The sign-off rule that sets aside the peak search's corner-start mutant has a fixed 38 s CPU limit on its proof. The proof took 28 to 29 s on 8 cores and up to 34.6 s on 15, and ran out on 15 at release 1.0, so the count is 26 of 30 in some runs and 25 of 30 in others. Nothing failed under the row in release 1.0.1. The mutant changes no port in any mode (the row gives the argument), and the bench stands in.
 
 ## Use
 
@@ -78,7 +75,7 @@ The project needs the machine's `signoff` command (the sign-off tool), Yosys wit
 
 - `make ci` is the test command: the model check, the four-state reset simulation (`scripts/xcheck.sh`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement with `scripts/check_flow.tcl` and `scripts/check_floorplan.tcl`, and `signoff run --early` on the placed partition and the synthesized top.
 - `make synth|floorplan|pdn|place|cts|grt|route|eco|final LEVEL=sde_correlator` (or `LEVEL=priego_sde`) runs the flow stage by stage into `build/LEVEL`; a stage reruns when the content of its inputs changes. `make abstract LEVEL=sde_correlator` writes the partition's views into `build/sde_correlator/views`, each corner's Liberty in a session of its own.
-- `make signoff` builds both levels to GDS, runs `signoff` at both and then `make own-checks`: `check_flow.tcl` and `check_floorplan.tcl` on the final databases, the kit notes' stricter antenna deck on both final GDS (`scripts/strict_antenna.sh`), the reset simulation, the scan shift simulation of both levels (`scripts/scan_shift.py`) and flat timing across both levels (`scripts/flat_timing.sh`).
+- `make signoff` builds both levels to GDS, runs `signoff` at both (the top on `TOP_SIGNOFF_CORES`, 8 by default, for the reason in `signoff/pending`) and then `make own-checks`: `check_flow.tcl` and `check_floorplan.tcl` on the final databases, the kit notes' stricter antenna deck on both final GDS (`scripts/strict_antenna.sh`), the reset simulation, the scan shift simulation of both levels (`scripts/scan_shift.py`) and flat timing across both levels (`scripts/flat_timing.sh`).
 - `make flat-timing RUN=NAME` times both levels flat into `build/flat` (`ports.csv` and `ports.rst` hold every partition port in all four contexts). `make handoff RUN=NAME` copies the views, SPEF, SDC, budget tables and flat timing reports of both levels into `build/handoff` with a manifest of checksums. `$PYTHON_EXE scripts/check_abstract.py` checks the partition's LEF abstract against its GDS.
 - `scripts/path_excerpt.py FOLDER` writes the worst setup and hold paths per mode and corner of a sign-off run's folder (as in `runs/sde_correlator_signoff_paths.txt`). `make tcl LEVEL=... TCL=script.tcl` runs a script of one's own in the flow's environment, for diagnosis; it stamps nothing.
 - `scripts/test_checks.sh LEVEL FOLDER` plants the damage in `tests/cases/` into copies of a placed database and expects each check to fail. It takes about 35 minutes at the partition and is run outside CI. `scripts/xcheck.sh --selftest` and `scripts/scan_shift.py --selftest` do the same for the two simulations.
