@@ -281,7 +281,7 @@ handoff:
 	$(if $(RUN),,$(error make handoff needs RUN=NAME, the run that built the databases))
 	$(LEVEL_MAKE) abstract LEVEL=sde_correlator
 	$(LEVEL_MAKE) top-views LEVEL=priego_sde
-	scripts/handoff.sh --out $(HANDOFF) --run $(RUN) --budgets-before doc/plan.rst $(HANDOFF_FILES)
+	scripts/handoff.sh --out $(HANDOFF) --run '$(RUN)' --budgets-before doc/plan.rst $(HANDOFF_FILES)
 
 # The top's own abstract and Liberty views, from its final database, one
 # session for each corner as for a block.

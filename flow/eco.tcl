@@ -105,6 +105,17 @@ proc view_insertion {master corner} {
   utl::error FLW 60 "no $corner view for $master"
 }
 
+# The delay cell that setup at slow leaves room for before a pin, or an
+# empty string where it leaves none.
+proc delay_cell_for {setup} {
+  if {$setup > 2.0} {
+    return sg13g2_dlygate4sd3_1
+  } elseif {$setup > 1.0} {
+    return sg13g2_dlygate4sd1_1
+  }
+  return ""
+}
+
 # HOLD LEFT BY REPAIR
 # repair_timing can leave hold endpoints (RSZ-0064). In run r14 its pass on
 # the extracted values inserted no buffer and left -0.066 ns at a scan input
@@ -130,11 +141,7 @@ if {$round > 1} {
       continue
     }
     set setup [get_property $pin slack_max]
-    if {$setup > 2.0} {
-      set cell sg13g2_dlygate4sd3_1
-    } elseif {$setup > 1.0} {
-      set cell sg13g2_dlygate4sd1_1
-    } else {
+    if {[set cell [delay_cell_for $setup]] eq ""} {
       utl::warn FLW 49 "$name: hold [format %.3f [sta::time_sta_ui $hold]] ns, setup $setup ns leaves no room for a delay cell"
       continue
     }
@@ -200,11 +207,7 @@ if {$round > 1} {
     lassign $item pin iterm short
     set name [get_full_name $pin]
     set setup [get_property $pin slack_max]
-    if {$setup > 2.0} {
-      set cell sg13g2_dlygate4sd3_1
-    } elseif {$setup > 1.0} {
-      set cell sg13g2_dlygate4sd1_1
-    } else {
+    if {[set cell [delay_cell_for $setup]] eq ""} {
       utl::warn FLW 56 "$name: [format %.3f [expr {$short * 1e9}]] ns under its budget, setup $setup ns leaves no room for a delay cell"
       continue
     }
@@ -421,11 +424,13 @@ proc input_driver {inst} {
 }
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set changed {}
-set locked {}
+set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
+  } else {
+    lappend unchanged $inst
   }
 }
 set unblocked 0
@@ -448,12 +453,13 @@ for {set pass 0} {$pass < 20} {incr pass} {
   }
 }
 utl::info FLW 54 "$unblocked new cells moved out of placement blockages to their drivers"
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + $site}] $y
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+foreach inst $changed {
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $site}] $y
+}
+set locked {}
+foreach inst $unchanged {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -75,7 +75,7 @@ if {$corner eq "slow"} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   if {[$die xMin] != 0 || [$die yMin] != 0} {
-    utl::error FLW 50 "the die does not start at the origin"
+    utl::error FLW 61 "the die does not start at the origin"
   }
   set width [$die xMax]
   set height [$die yMax]
@@ -101,7 +101,7 @@ if {$corner eq "slow"} {
         } elseif {[$box yMax] == $height} {
           set top $height
         } else {
-          utl::error FLW 51 "pin [$bterm getName] is not on the die edge"
+          utl::error FLW 62 "pin [$bterm getName] is not on the die edge"
         }
         dict lappend windows $layer [list $left $bottom $right $top]
       }
@@ -113,7 +113,7 @@ if {$corner eq "slow"} {
   close $handle
   set start [string first "\n  OBS" $text]
   if {$start < 0} {
-    utl::error FLW 52 "no obstructions in the abstract"
+    utl::error FLW 63 "no obstructions in the abstract"
   }
   set layers [regexp -all -inline {LAYER\s+(\S+)\s*;} [string range $text $start end]]
   set obstructions "\n  OBS\n"
