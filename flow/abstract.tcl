@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/obstructions.tcl
 
 set corner $::env(CORNERS)
 set views $build/views
@@ -20,6 +21,33 @@ if {$routed} {
 
 # TIMING MODEL
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+
+# Rectangles that cover the die on LAYER but a window over each of its pins,
+# from the south edge to a spacing past the highest pin and a spacing wide on
+# each side; WINDOWS holds each layer's pins as {left right top}.
+proc south_edge_cover {width height windows layer} {
+  set rects {}
+  if {[dict exists $windows $layer]} {
+    set space [[[ord::get_db_tech] findLayer $layer] getSpacing]
+    set pins [lsort -integer -index 0 [dict get $windows $layer]]
+    set top [expr {[tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 2}]] + $space}]
+    lappend rects [list 0 $top $width $height]
+    set from 0
+    foreach pin $pins {
+      lassign $pin left right
+      if {$left - $space > $from} {
+        lappend rects [list $from 0 [expr {$left - $space}] $top]
+      }
+      set from [expr {$right + $space}]
+    }
+    if {$from < $width} {
+      lappend rects [list $from 0 $width $top]
+    }
+  } else {
+    lappend rects [list 0 0 $width $height]
+  }
+  return $rects
+}
 
 # The abstract and the hand-off set come with the slow session.
 if {$corner eq "slow"} {
@@ -48,45 +76,7 @@ if {$corner eq "slow"} {
       }
     }
   }
-  set handle [open $views/$level.lef]
-  set text [read $handle]
-  close $handle
-  set start [string first "\n  OBS" $text]
-  if {$start < 0} {
-    utl::error FLW 41 "no obstructions in the abstract"
-  }
-  set layers [regexp -all -inline {LAYER\s+(\S+)\s*;} [string range $text $start end]]
-  set obstructions "\n  OBS\n"
-  foreach {- layer} $layers {
-    append obstructions "    LAYER $layer ;\n"
-    set rects {}
-    if {[dict exists $windows $layer]} {
-      set space [[[ord::get_db_tech] findLayer $layer] getSpacing]
-      set pins [lsort -integer -index 0 [dict get $windows $layer]]
-      set top [expr {[tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 2}]] + $space}]
-      lappend rects [list 0 $top $width $height]
-      set from 0
-      foreach pin $pins {
-        lassign $pin left right
-        if {$left - $space > $from} {
-          lappend rects [list $from 0 [expr {$left - $space}] $top]
-        }
-        set from [expr {$right + $space}]
-      }
-      if {$from < $width} {
-        lappend rects [list $from 0 $width $top]
-      }
-    } else {
-      lappend rects [list 0 0 $width $height]
-    }
-    foreach rect $rects {
-      append obstructions "     RECT [join [lmap value $rect {format %g [ord::dbu_to_microns $value]}]] ;\n"
-    }
-  }
-  append obstructions "  END\nEND $level\nEND LIBRARY\n"
-  set handle [open $views/$level.lef w]
-  puts -nonewline $handle "[string range $text 0 [expr {$start - 1}]]$obstructions"
-  close $handle
+  replace_obstructions $views/$level.lef $level [list south_edge_cover $width $height $windows]
 
   # NETLIST, PARASITICS AND CONSTRAINTS
   # The hand-off set beside the abstract, from the routed partition only. The

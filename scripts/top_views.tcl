@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/obstructions.tcl
 
 set corner $::env(CORNERS)
 set views $build/views
@@ -63,6 +64,11 @@ proc cover {width height windows} {
   return $rects
 }
 
+# The cover of one layer, whose windows WINDOWS holds by layer.
+proc layer_cover {width height windows layer} {
+  return [cover $width $height [expr {[dict exists $windows $layer] ? [dict get $windows $layer] : {}}]]
+}
+
 # The abstract comes with the slow session.
 if {$corner eq "slow"} {
   # ABSTRACT
@@ -108,24 +114,5 @@ if {$corner eq "slow"} {
     }
   }
 
-  set handle [open $views/$level.lef]
-  set text [read $handle]
-  close $handle
-  set start [string first "\n  OBS" $text]
-  if {$start < 0} {
-    utl::error FLW 63 "no obstructions in the abstract"
-  }
-  set layers [regexp -all -inline {LAYER\s+(\S+)\s*;} [string range $text $start end]]
-  set obstructions "\n  OBS\n"
-  foreach {- layer} $layers {
-    append obstructions "    LAYER $layer ;\n"
-    set layer_windows [expr {[dict exists $windows $layer] ? [dict get $windows $layer] : {}}]
-    foreach rect [cover $width $height $layer_windows] {
-      append obstructions "     RECT [join [lmap value $rect {regsub {\.?0+$} [format %.4f [ord::dbu_to_microns $value]] {}}]] ;\n"
-    }
-  }
-  append obstructions "  END\nEND $level\nEND LIBRARY\n"
-  set handle [open $views/$level.lef w]
-  puts -nonewline $handle "[string range $text 0 [expr {$start - 1}]]$obstructions"
-  close $handle
+  replace_obstructions $views/$level.lef $level [list layer_cover $width $height $windows]
 }
