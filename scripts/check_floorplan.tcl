@@ -1,29 +1,10 @@
-set failures 0
-
-proc report {verdict check text} {
-  global failures
-  if {$verdict ne "PASS"} { incr failures }
-  puts [format "%-4s  %-20s %s" $verdict $check $text]
-}
+set check_name check_floorplan
+set check_width 20
+set check_words {{target(s) missed} {all targets met}}
+source [file join [file dirname [info script]] check_report.tcl]
 
 proc verdict {faults} {
   return [expr {[llength $faults] ? "FAIL" : "PASS"}]
-}
-
-proc sample {names} {
-  set shown [lrange $names 0 4]
-  if {[llength $names] > 5} { lappend shown "and [expr {[llength $names] - 5}] more" }
-  return [join $shown ", "]
-}
-
-proc finish {} {
-  global failures
-  if {$failures} {
-    puts "check_floorplan: $failures target(s) missed"
-    exit 1
-  }
-  puts "check_floorplan: all targets met"
-  exit 0
 }
 
 # Runs one target's check; a check that stops is a failure.

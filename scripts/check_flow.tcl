@@ -1,26 +1,7 @@
-set failures 0
-
-proc report {verdict check text} {
-  global failures
-  if {$verdict ne "PASS"} { incr failures }
-  puts [format "%-4s  %-28s %s" $verdict $check $text]
-}
-
-proc sample {names} {
-  set shown [lrange $names 0 4]
-  if {[llength $names] > 5} { lappend shown "and [expr {[llength $names] - 5}] more" }
-  return [join $shown ", "]
-}
-
-proc finish {} {
-  global failures
-  if {$failures} {
-    puts "check_flow: $failures check(s) failed"
-    exit 1
-  }
-  puts "check_flow: all checks passed"
-  exit 0
-}
+set check_name check_flow
+set check_width 28
+set check_words {{check(s) failed} {all checks passed}}
+source [file join [file dirname [info script]] check_report.tcl]
 
 # INPUTS
 # CHECK_ODB names the placed checkpoint and CHECK_SDC the SDC files, one for
