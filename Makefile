@@ -105,16 +105,16 @@ pdn: floorplan
 	  $(OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call run_stage,place,flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $(wildcard flow/$(LEVEL)_place.tcl flow/$(LEVEL)_legalize.tcl) flow/layout_image.py $(BUILD)/2_2_pdn.odb $(SDC_FILES) $(KIT_FILES),PLACE_ ROUTE_ DONT_USE,\
+	$(call run_stage,place,flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $(wildcard flow/$(LEVEL)_place.tcl flow/$(LEVEL)_legalize.tcl) $(if $(wildcard flow/$(LEVEL)_legalize.tcl),flow/block_views.tcl) flow/layout_image.py $(BUILD)/2_2_pdn.odb $(SDC_FILES) $(KIT_FILES),PLACE_ ROUTE_ DONT_USE,\
 	  ( $(OPENROAD) flow/place.tcl && $(LAYOUT_IMAGE) -rd def_file=$(BUILD)/3_place.def -rd image=$(BUILD)/reports/place.png ))
 
 cts: place
-	$(call run_stage,cts,flow/common.tcl flow/cts.tcl $(wildcard flow/$(LEVEL)_legalize.tcl) $(BUILD)/3_place.odb $(SDC_FILES) $(KIT_FILES),CTS_ ROUTE_ DONT_USE,\
+	$(call run_stage,cts,flow/common.tcl flow/cts.tcl $(wildcard flow/$(LEVEL)_legalize.tcl) $(if $(wildcard flow/$(LEVEL)_legalize.tcl),flow/block_views.tcl) $(BUILD)/3_place.odb $(SDC_FILES) $(KIT_FILES),CTS_ ROUTE_ DONT_USE,\
 	  $(OPENROAD) flow/cts.tcl)
 
 # The congestion maps come from the gui's heat map, which needs a display.
 grt: cts
-	$(call run_stage,grt,flow/common.tcl flow/diodes.tcl flow/macro_buffers.tcl flow/grt.tcl $(wildcard flow/$(LEVEL)_legalize.tcl) flow/congestion_map.tcl flow/congestion_image.py \
+	$(call run_stage,grt,flow/common.tcl flow/diodes.tcl flow/macro_buffers.tcl flow/grt.tcl $(wildcard flow/$(LEVEL)_legalize.tcl) $(if $(wildcard flow/$(LEVEL)_legalize.tcl),flow/block_views.tcl) flow/congestion_map.tcl flow/congestion_image.py \
 	  $(BUILD)/4_cts.odb $(SDC_FILES) $(KIT_FILES),GRT_ ROUTE_,\
 	  ( $(OPENROAD) flow/grt.tcl && xvfb-run -a $(OPENROAD) -gui flow/congestion_map.tcl && \
 	  for map in $(BUILD)/reports/grt_congestion*.csv; do \
@@ -129,7 +129,7 @@ route: grt
 # timing, and the touched nets routed again; then a second round that repairs
 # hold alone on the new routes, extracted again.
 eco: route
-	$(call run_stage,eco,flow/common.tcl flow/extract.tcl flow/eco.tcl scripts/sdc_budgets.tcl $(BUILD)/5_route.odb $(SDC_FILES) \
+	$(call run_stage,eco,flow/common.tcl flow/extract.tcl flow/eco.tcl flow/block_views.tcl scripts/sdc_budgets.tcl $(BUILD)/5_route.odb $(SDC_FILES) \
 	  $(foreach block,$(BLOCKS),constraints/$(block)/func.sdc) $(KIT_FILES),ECO_ ROUTE_ DRT_ GRT_LAYER,\
 	  ( export ECO_FROM=5_route ECO_TO=5_eco_1 ECO_ROUND=1 && $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl && \
 	  export ECO_FROM=5_eco_1 ECO_TO=5_eco ECO_ROUND=2 && $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl ))

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/block_views.tcl
 
 set ::clock_tree_built 1
 set from $::env(ECO_FROM)
@@ -84,26 +85,6 @@ utl::info FLW 45 "[llength $port_nets] port nets left alone by repair"
 # sign-off will see them. The new buffers' nets carry no wire here, which
 # understates their delay: a hold repair errs toward more delay, not less.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-
-# The middle of a hardened block's clock tree paths in its view at a corner,
-# in seconds, as the top's legalization reads the slow view.
-proc view_insertion {master corner} {
-  set libs [dict get {slow LIBS_SLOW fast LIBS_FAST} $corner]
-  foreach lib $::env($libs) {
-    if {[file tail $lib] ne "${master}_$corner.lib"} {
-      continue
-    }
-    set handle [open $lib]
-    set text [read $handle]
-    close $handle
-    set times [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text]
-    if {[llength $times] != 4} {
-      utl::error FLW 59 "no clock tree paths for $master in $lib"
-    }
-    return [expr {([lindex $times 1] + [lindex $times 3]) / 2.0 * 1e-9}]
-  }
-  utl::error FLW 60 "no $corner view for $master"
-}
 
 # The delay cell that setup at slow leaves room for before a pin, or an
 # empty string where it leaves none.

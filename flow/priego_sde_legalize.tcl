@@ -5,6 +5,8 @@
 # of these places besides the column, or it is routed over a bank.
 # Sourced by the placement, clock tree and global route steps of the top.
 
+source flow/block_views.tcl
+
 set block [ord::get_db_block]
 set bank_edges {}
 foreach inst [find_macros $::env(FLOORPLAN_BANKS) 8] {
@@ -503,23 +505,6 @@ proc delay_early_port_registers {} {
 # than half a step gets one sg13g2_buf_16 for each CTS_PORT_DELAY_STEP,
 # rounded, before it. Like the port registers' delays, this runs on placement
 # estimates after the tree and once more on the first global routes.
-proc partition_insertion {master} {
-  foreach lib $::env(LIBS_SLOW) {
-    if {[file tail $lib] ne "${master}_slow.lib"} {
-      continue
-    }
-    set handle [open $lib]
-    set text [read $handle]
-    close $handle
-    set times [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text]
-    if {[llength $times] != 4} {
-      utl::error FLW 35 "no clock tree paths for $master in $lib"
-    }
-    return [expr {([lindex $times 1] + [lindex $times 3]) / 2.0 * 1e-9}]
-  }
-  utl::error FLW 36 "no slow view for $master"
-}
-
 proc delay_early_partitions {} {
   global block
   if {![delay_pass_due partition_delay]} {
@@ -534,7 +519,7 @@ proc delay_early_partitions {} {
     set iterm [$inst findITerm clk]
     set pin [sta::find_pin "[$inst getName]/clk"]
     set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
-    set lead [expr {$mean - [partition_insertion [[$inst getMaster] getName]] - $arrival}]
+    set lead [expr {$mean - [view_insertion [[$inst getMaster] getName] slow] - $arrival}]
     set count [expr {int(round($lead / $step))}]
     lappend report [format "%s %+.3f ns" [$inst getName] [expr {$lead * 1e9}]]
     for {set index 0} {$index < $count} {incr index} {
