@@ -56,7 +56,7 @@ The commits after the release (a80ebc4, b545636, a528119, e9a29a8) only rearrang
 - the later stages reported their inputs unchanged;
 - the own checks printed the same lines.
 
-So the release's figures also stand for main. Each commit message says what was rerun.
+So the release's figures also stand for main. Each commit message says what was rerun. `make signoff` from a clean checkout of 457f497 beside the lock then ended `make signoff: PASS` in 3,287 s, with no stage rerun, both levels SIGNOFF PASS on the same figures and every own check passing (`runs/make_signoff_457f497.txt`).
 
 Closed:
 
