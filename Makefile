@@ -74,6 +74,9 @@ define run_stage
 	fi
 endef
 
+# A level's own legalization, sourced by its place, cts and grt stages, and
+# the hardened block views that it reads.
+LEGALIZE_FILES = $(if $(wildcard flow/$(LEVEL)_legalize.tcl),flow/$(LEVEL)_legalize.tcl flow/block_views.tcl)
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LAYOUT_IMAGE := klayout -zz -r flow/layout_image.py -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))"
 CONGESTION_IMAGE := klayout -zz -r flow/congestion_image.py -rd macros=$(BUILD)/reports/grt_macros.csv
@@ -105,16 +108,16 @@ pdn: floorplan
 	  $(OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call run_stage,place,flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $(wildcard flow/$(LEVEL)_place.tcl flow/$(LEVEL)_legalize.tcl) $(if $(wildcard flow/$(LEVEL)_legalize.tcl),flow/block_views.tcl) flow/layout_image.py $(BUILD)/2_2_pdn.odb $(SDC_FILES) $(KIT_FILES),PLACE_ ROUTE_ DONT_USE,\
+	$(call run_stage,place,flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $(wildcard flow/$(LEVEL)_place.tcl) $(LEGALIZE_FILES) flow/layout_image.py $(BUILD)/2_2_pdn.odb $(SDC_FILES) $(KIT_FILES),PLACE_ ROUTE_ DONT_USE,\
 	  ( $(OPENROAD) flow/place.tcl && $(LAYOUT_IMAGE) -rd def_file=$(BUILD)/3_place.def -rd image=$(BUILD)/reports/place.png ))
 
 cts: place
-	$(call run_stage,cts,flow/common.tcl flow/cts.tcl $(wildcard flow/$(LEVEL)_legalize.tcl) $(if $(wildcard flow/$(LEVEL)_legalize.tcl),flow/block_views.tcl) $(BUILD)/3_place.odb $(SDC_FILES) $(KIT_FILES),CTS_ ROUTE_ DONT_USE,\
+	$(call run_stage,cts,flow/common.tcl flow/cts.tcl $(LEGALIZE_FILES) $(BUILD)/3_place.odb $(SDC_FILES) $(KIT_FILES),CTS_ ROUTE_ DONT_USE,\
 	  $(OPENROAD) flow/cts.tcl)
 
 # The congestion maps come from the gui's heat map, which needs a display.
 grt: cts
-	$(call run_stage,grt,flow/common.tcl flow/diodes.tcl flow/macro_buffers.tcl flow/grt.tcl $(wildcard flow/$(LEVEL)_legalize.tcl) $(if $(wildcard flow/$(LEVEL)_legalize.tcl),flow/block_views.tcl) flow/congestion_map.tcl flow/congestion_image.py \
+	$(call run_stage,grt,flow/common.tcl flow/diodes.tcl flow/macro_buffers.tcl flow/grt.tcl $(LEGALIZE_FILES) flow/congestion_map.tcl flow/congestion_image.py \
 	  $(BUILD)/4_cts.odb $(SDC_FILES) $(KIT_FILES),GRT_ ROUTE_,\
 	  ( $(OPENROAD) flow/grt.tcl && xvfb-run -a $(OPENROAD) -gui flow/congestion_map.tcl && \
 	  for map in $(BUILD)/reports/grt_congestion*.csv; do \

@@ -19,9 +19,11 @@ read_spef $build/6_final_$corner.spef
 # TIMING MODEL
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
-# Rectangles that cover a die of the given size but the windows, as
-# vertical slabs cut at every window edge, with equal neighbours merged.
-proc cover {width height windows} {
+# Rectangles that cover a die of the given size on LAYER but its windows,
+# which WINDOWS holds by layer, as vertical slabs cut at every window edge,
+# with equal neighbours merged.
+proc cover {width height windows layer} {
+  set windows [expr {[dict exists $windows $layer] ? [dict get $windows $layer] : {}}]
   set cuts [list 0 $width]
   foreach window $windows {
     lappend cuts [lindex $window 0] [lindex $window 2]
@@ -62,11 +64,6 @@ proc cover {width height windows} {
     }
   }
   return $rects
-}
-
-# The cover of one layer, whose windows WINDOWS holds by layer.
-proc layer_cover {width height windows layer} {
-  return [cover $width $height [expr {[dict exists $windows $layer] ? [dict get $windows $layer] : {}}]]
 }
 
 # The abstract comes with the slow session.
@@ -114,5 +111,5 @@ if {$corner eq "slow"} {
     }
   }
 
-  replace_obstructions $views/$level.lef $level [list layer_cover $width $height $windows]
+  replace_obstructions $views/$level.lef $level [list cover $width $height $windows]
 }
