@@ -50,7 +50,7 @@ The design is signed off. Release 1.0.1 is commit df239cf, tagged `v1.0.1` (`run
 
 Release 1.0.1 carries release 1.0's design and figures unchanged. Release 1.0 is commit 4e5b185, tagged `v1.0` (`runs/release_1.0.rst`). Its top ended SIGNOFF OPEN on its mutants (25 of 30), because sign-off's proof that sets aside one mutant ran out at its fixed 38 s CPU limit while all 15 cores were busy. Release 1.0.1 changes only two things: the top's sign-off in `make signoff` runs on 8 cores, and the pending row says why.
 
-The commits after the release (a80ebc4, b545636, a528119, e9a29a8) only rearrange code in the flow and in the own checks. Each was rebuilt on r17's databases:
+The commits after the release (a80ebc4, b545636, a528119, e9a29a8, and 63fdf3c after the run on 457f497 below) only rearrange code in the flow and in the own checks. Each was rebuilt on r17's databases:
 
 - every stage that reran gave the same database or view, byte for byte;
 - the later stages reported their inputs unchanged;
