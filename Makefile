@@ -76,7 +76,7 @@ endef
 
 # A level's own legalization, sourced by its place, cts and grt stages, and
 # the hardened block views that it reads.
-LEGALIZE_FILES = $(if $(wildcard flow/$(LEVEL)_legalize.tcl),flow/$(LEVEL)_legalize.tcl flow/block_views.tcl)
+LEGALIZE_FILES = $(if $(wildcard flow/$(LEVEL)_legalize.tcl),flow/$(LEVEL)_legalize.tcl $(wildcard flow/$(LEVEL)_banks.tcl) flow/block_views.tcl)
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LAYOUT_IMAGE := klayout -zz -r flow/layout_image.py -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))"
 CONGESTION_IMAGE := klayout -zz -r flow/congestion_image.py -rd macros=$(BUILD)/reports/grt_macros.csv
@@ -99,7 +99,7 @@ blocks:
 	done
 
 floorplan: synth blocks
-	$(call run_stage,floorplan,flow/common.tcl flow/floorplan.tcl flow/$(LEVEL)_floorplan.tcl \
+	$(call run_stage,floorplan,flow/common.tcl flow/floorplan.tcl flow/$(LEVEL)_floorplan.tcl $(wildcard flow/$(LEVEL)_banks.tcl) \
 	  $(BUILD)/1_synth.v $(SDC_FILES) $(KIT_FILES),FLOORPLAN_ DONT_USE,\
 	  $(OPENROAD) flow/floorplan.tcl)
 

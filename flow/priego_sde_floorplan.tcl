@@ -62,7 +62,6 @@ foreach inst [find_macros $::env(FLOORPLAN_BANKS) 8] {
   dict set banks $index $inst
 }
 set bank_height [height_of [dict get $banks 0]]
-set bank_width [width_of [dict get $banks 0]]
 set bank_channel $::env(FLOORPLAN_BANK_CHANNEL)
 set bank_gap $::env(FLOORPLAN_BANK_GAP)
 set pin_gap $::env(FLOORPLAN_PIN_GAP)
@@ -79,28 +78,25 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set lower_y [snap [expr {$upper_y - $bank_channel - $bank_height}] $core_bottom $row_height]
   place_fixed [dict get $banks [expr {2 * $pair}]] $core_left $upper_y R0
   place_fixed [dict get $banks [expr {2 * $pair + 1}]] $core_left $lower_y MX
-  if {$pair == 1} {
-    set pin_gap_top $lower_y
-  } elseif {$pair == 2} {
-    set pin_gap_bottom [expr {$upper_y + $bank_height}]
-  }
 }
 dict for {index inst} $banks {
   set_halo $inst $halo
 }
+
+source flow/priego_sde_banks.tcl
+set column_left [ord::dbu_to_microns $column_west]
+lassign [lmap edge [lindex $channels 4] {ord::dbu_to_microns $edge}] pin_gap_bottom pin_gap_top
 
 # PIN GAP
 # The west pins' buffers and later repairs on their nets stand in the gap
 # between the middle pairs, near the pins. The rest of the gap is blocked:
 # once the gap was open, legalization after the tree filled it with the
 # column's logic, 400 um and more from its neighbours (-1.5 ns at slow).
-create_blockage -region [list [expr {$core_left + $::env(FLOORPLAN_PIN_ROOM)}] $pin_gap_bottom \
-  [expr {$core_left + $bank_width + $halo}] $pin_gap_top]
+create_blockage -region [list [expr {$core_left + $::env(FLOORPLAN_PIN_ROOM)}] $pin_gap_bottom $column_left $pin_gap_top]
 
 # TOP COLUMN
 # The logic column between the banks and the partitions must keep the width
 # that its vertical wiring needs.
-set column_left [expr {$core_left + $bank_width + $halo}]
 if {$west_x - $column_left < $::env(FLOORPLAN_COLUMN)} {
   utl::error FLW 6 "the top column is [format %.2f [expr {$west_x - $column_left}]] um wide, $::env(FLOORPLAN_COLUMN) wanted"
 }
@@ -111,13 +107,9 @@ if {$west_x - $column_left < $::env(FLOORPLAN_COLUMN)} {
 # leave no vertical layer free, and the global router searches only near a
 # net's own pins, so a net from a gap to a channel would be routed over a
 # bank.
-set bank_edges [list $core_bottom $core_top]
-dict for {index inst} $banks {
-  lappend bank_edges [ord::dbu_to_microns [[$inst getBBox] yMin]] [ord::dbu_to_microns [[$inst getBBox] yMax]]
-}
-set bank_edges [lsort -real $bank_edges]
+set edges [lmap edge [concat [$core yMin] $bank_edges [$core yMax]] {ord::dbu_to_microns $edge}]
 foreach index {0 4 12 16} {
-  create_blockage -region [list $core_left [lindex $bank_edges $index] $column_left [lindex $bank_edges [expr {$index + 1}]]]
+  create_blockage -region [list $core_left [lindex $edges $index] $column_left [lindex $edges [expr {$index + 1}]]]
 }
 
 # PINS

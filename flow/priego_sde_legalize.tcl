@@ -6,14 +6,10 @@
 # Sourced by the placement, clock tree and global route steps of the top.
 
 source flow/block_views.tcl
+source flow/priego_sde_banks.tcl
 
 set block [ord::get_db_block]
-set bank_edges {}
-foreach inst [find_macros $::env(FLOORPLAN_BANKS) 8] {
-  lappend bank_edges [[$inst getBBox] yMin] [[$inst getBBox] yMax]
-}
-set bank_edges [lsort -integer $bank_edges]
-set bank_box [[lindex [find_macros $::env(FLOORPLAN_BANKS) 8] 0] getBBox]
+
 # WIRE CAPACITANCE
 # On the top's long routes extraction finds more capacitance than the
 # estimates from the platform's layer values: on run r8's routed database,
@@ -30,21 +26,6 @@ if {![info exists ::wire_cap_scaled]} {
   }
   set ::wire_cap_scaled 1
   read_wire_rc
-}
-
-# East of the banks' edge every layer is free, so a pin there counts as in
-# the column. Cells moved or added for the column go 10 um inside its west
-# edge (the banks' halo), since legalization moves them by a few sites and a
-# cell legalized back west of the banks' edge would be mended again (run r7:
-# chains of up to five feed buffers, one of them on a bank clock).
-set bank_east [$bank_box xMax]
-set column_west [expr {$bank_east + [ord::microns_to_dbu $::env(FLOORPLAN_HALO)]}]
-set column_edge [expr {$column_west + [ord::microns_to_dbu 10]}]
-# Places 0 to 3 are the pairs' channels from south to north, place 4 the
-# middle gap.
-set channels {}
-foreach index {1 5 9 13 7} {
-  lappend channels [list [lindex $bank_edges $index] [lindex $bank_edges [expr {$index + 1}]]]
 }
 
 # The place that a point lies in: -1 in the column or east of it, -2 west of
@@ -215,27 +196,31 @@ proc channel_group {index} {
   return [odb::dbGroup_create $region $name]
 }
 
-# The middle gap is one row between the halos and carries the west pins'
-# wires to the column: a cell there, such as a port buffer, moves to the
-# column's edge, since it could not be legalized within reach of the column
-# from the gap's far end.
-proc fence_channel_cells {} {
+# Cells in a pair's channel join its group: all of them, or only those in
+# the dict KEPT, the others moving to the column's edge at their height. The
+# middle gap is one row between the halos and carries the west pins' wires
+# to the column: a cell there, such as a port buffer, moves to the column's
+# edge too, since it could not be legalized within reach of the column from
+# the gap's far end. Returns the numbers fenced and moved.
+proc fence_channel_cells {{kept all}} {
   global block column_edge
-  set count 0
+  set fenced 0
+  set moved 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
       continue
     }
     lassign [$inst getLocation] x y
     set place [channel_of $x $y]
-    if {$place in {0 1 2 3}} {
+    if {$place in {0 1 2 3} && ($kept eq "all" || [dict exists $kept $inst])} {
       [channel_group $place] addInst $inst
-      incr count
+      incr fenced
     } elseif {$place != -1} {
       $inst setLocation $column_edge $y
+      incr moved
     }
   }
-  return $count
+  return [list $fenced $moved]
 }
 
 # BANK CLOCKS

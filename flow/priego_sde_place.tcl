@@ -15,7 +15,6 @@ set set_cells 0
 set middles [dict create]
 set set_in_channel [dict create]
 foreach bank [find_macros $::env(FLOORPLAN_BANKS) 8] {
-  set box [$bank getBBox]
   set channel [iterm_channel [$bank findITerm A_CLK]]
   lassign [lindex $channels $channel] bottom top
   # Rows counted from the bank's edge into the channel.
@@ -66,18 +65,10 @@ dict for {name xs} $middles {
   dict set set_in_channel $inst 1
   incr set_cells
 }
-set moved 0
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  if {![[$inst getMaster] isBlock] && ![dict exists $set_in_channel $inst] && [channel_of $x $y] in {0 1 2 3}} {
-    $inst setLocation $column_edge $y
-    incr moved
-  }
-}
-utl::info FLW 24 "$set_cells band buffer cells set beside their bank pins, $moved other cells out of the channels"
+utl::info FLW 24 "$set_cells band buffer cells set beside their bank pins"
 
-set fenced [fence_channel_cells]
-utl::info FLW 25 "$fenced cells fenced in the channels"
+lassign [fence_channel_cells $set_in_channel] fenced moved
+utl::info FLW 25 "$fenced cells fenced in the channels, $moved other cells moved from west of the column to its edge"
 
 # The rest of the placement step legalizes with the cells that repair puts in
 # the channels fenced too.
