@@ -19,9 +19,6 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-# TIMING MODEL
-write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
-
 # Rectangles that cover the die on LAYER but a window over each of its pins,
 # from the south edge to a spacing past the highest pin and a spacing wide on
 # each side; WINDOWS holds each layer's pins as {left right top}.
@@ -88,5 +85,129 @@ if {$corner eq "slow"} {
     }
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     write_sdc -no_timestamp $views/$level.sdc
+    unset_case_analysis [get_ports {scan_en test_mode}]
   }
+}
+
+# TIMING MODEL
+# write_timing_model gives each check a single value at the transitions set
+# on the ports, and each delay a table of the load alone. A model is written
+# for each clock transition of a grid, the checks are read at every point of
+# the grid of clock and input transitions, and both are merged into tables.
+set clock_port [get_ports clk]
+set inputs [lsearch -all -inline -not -exact [all_inputs] $clock_port]
+set points $build/abstract_points/$corner
+file delete -force $points
+file mkdir $points
+# write_timing_model leaves out the derates, so each check is taken from the
+# slack of its pin instead, with the input delay and the uncertainty at zero:
+# setup is the period less the setup slack, hold the negated hold slack.
+set period [get_property [get_clocks clk] period]
+set_clock_uncertainty -setup 0 [get_clocks clk]
+set_clock_uncertainty -hold 0 [get_clocks clk]
+set_input_delay 0 -clock clk $inputs
+set outputs [all_outputs]
+set_output_delay 0 -clock clk $outputs
+set grid {}
+foreach clock_slew $::env(ABSTRACT_CLOCK_SLEWS) {
+  foreach input_slew $::env(ABSTRACT_INPUT_SLEWS) {
+    set_input_transition $input_slew $inputs
+    set_input_transition $clock_slew $clock_port
+    set file $points/${clock_slew}_$input_slew
+    set model -
+    if {$input_slew == [lindex $::env(ABSTRACT_INPUT_SLEWS) 0]} {
+      set model $file.lib
+      write_timing_model -library_name ${level}_$corner -cell_name $level $model
+    }
+    set checks {}
+    foreach port $inputs {
+      foreach edge {rise fall} {
+        set setup [get_property $port slack_max_$edge]
+        set hold [get_property $port slack_min_$edge]
+        if {[string is double -strict $setup] && abs($setup) < 1e6} {
+          lappend checks [format "%s setup %s %.5f" [get_full_name $port] $edge [expr {$period - $setup}]]
+        }
+        if {[string is double -strict $hold] && abs($hold) < 1e6} {
+          lappend checks [format "%s hold %s %.5f" [get_full_name $port] $edge [expr {-$hold}]]
+        }
+      }
+    }
+    set channel [open $file.checks w]
+    puts $channel [join $checks \n]
+    close $channel
+    lappend grid "$clock_slew $input_slew $model $file.checks"
+  }
+}
+# The model's clock-to-output arcs are the latest. The fast view takes the
+# earliest instead, so that hold at the top is not read optimistic by the
+# partition's own clock spread. The spread is taken without derates, since
+# the top derates the arcs itself.
+foreach type {cell_delay net_delay} {
+  set_timing_derate -early 1.0 -$type
+  set_timing_derate -late 1.0 -$type
+}
+foreach clock_slew $::env(ABSTRACT_CLOCK_SLEWS) {
+  set_input_transition $clock_slew $clock_port
+  set spreads {}
+  foreach port $outputs {
+    foreach edge {rise fall} {
+      set late [get_property [sta::find_pin [get_full_name $port]] arrival_max_$edge]
+      set early [get_property [sta::find_pin [get_full_name $port]] arrival_min_$edge]
+      if {[string is double -strict $late] && [string is double -strict $early] && abs($late) < 1e6 && abs($early) < 1e6} {
+        lappend spreads [format "%s spread %s %.5f" [get_full_name $port] $edge [expr {$early - $late}]]
+      }
+    }
+  }
+  foreach input_slew $::env(ABSTRACT_INPUT_SLEWS) {
+    set channel [open $points/${clock_slew}_$input_slew.checks a]
+    puts $channel [join $spreads \n]
+    close $channel
+  }
+}
+
+set channel [open $points/grid.txt w]
+puts $channel [join $grid \n]
+close $channel
+
+# INPUT SLEW LIMIT
+# The partition was closed with sg13g2_buf_4 driving each input, which stands
+# for the top's repeater at the pin. The limit is the worst transition that
+# such a buffer gives at any input pin with a short wire of the top added to
+# the pin's own load, its own input taken at the limit as in a chain of like
+# repeaters. (With an ideal input edge the limit at fast was below what any
+# buffer of the kit reaches, and repair_design stopped on it: RSZ-0090.)
+# Rounded up to 5 ps.
+set wire_pf [expr {$::env(ABSTRACT_PIN_WIRE) * [est::wire_signal_capacitance [sta::find_scene $corner]] * 1e6}]
+set_load $wire_pf $inputs
+set worst 0.0
+for {set step 0} {$step < 20} {incr step} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise $worst -input_transition_fall $worst $inputs
+  set previous $worst
+  set worst 0.0
+  foreach port $inputs {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [get_property $port slew_max_$edge])}]
+    }
+  }
+  if {abs($worst - $previous) < 1e-4} {
+    break
+  }
+}
+if {$step == 20} {
+  utl::error FLW 36 "the input slew limit at $corner did not settle: [format %.4f $previous] and [format %.4f $worst] ns"
+}
+set limit [expr {ceil($worst / 0.005 - 1e-6) * 0.005}]
+utl::info FLW 35 [format "input slew limit at %s: %.3f ns, from %.3f ns with %.1f fF of wire" $corner $limit $worst [expr {$wire_pf * 1e3}]]
+set tables [list python3 flow/liberty_tables.py --points $points/grid.txt --clocks clk \
+  {*}[expr {$corner eq "fast" ? "--earliest" : ""}]]
+exec {*}$tables --max-transition $limit --out $views/${level}_$corner.lib >@ stdout 2>@ stderr
+
+# The top's flow reads the fast view without the limit. repair_design judges
+# the least limit of all corners against what its buffers reach at the slow
+# corner, and stops on the fast limit (RSZ-0090: 0.025 ns, best achievable
+# 0.029 ns). The top holds the fast corner through the slow limit and its
+# repeaters, and flat timing reads the limit from the view.
+if {$corner eq "fast"} {
+  file mkdir $views/flow
+  exec {*}$tables --out $views/flow/${level}_$corner.lib >@ stdout 2>@ stderr
 }

@@ -97,6 +97,24 @@ proc delay_cell_for {setup} {
   return ""
 }
 
+# The pin and terminal where a delay cell for a hardened block's input goes:
+# ahead of the input's repeaters (block_input_*), which hold its slew limit.
+proc ahead_of_repeaters {pin iterm} {
+  for {set walked 1} {$walked} {} {
+    set walked 0
+    foreach other [[$iterm getNet] getITerms] {
+      set driver [$other getInst]
+      if {[$other isOutputSignal] && [string match block_input_* [$driver getName]]} {
+        set iterm [$driver findITerm A]
+        set pin [sta::find_pin "[$driver getName]/A"]
+        set walked 1
+        break
+      }
+    }
+  }
+  return [list $pin $iterm]
+}
+
 # HOLD LEFT BY REPAIR
 # repair_timing can leave hold endpoints (RSZ-0064). In run r14 its pass on
 # the extracted values inserted no buffer and left -0.066 ns at a scan input
@@ -126,6 +144,7 @@ if {$round > 1} {
       utl::warn FLW 49 "$name: hold [format %.3f [sta::time_sta_ui $hold]] ns, setup $setup ns leaves no room for a delay cell"
       continue
     }
+    lassign [ahead_of_repeaters $pin $iterm] pin iterm
     lassign [[$iterm getInst] getLocation] x y
     insert_buffer -load_pins [list $pin] -buffer_cell $cell \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -192,6 +211,7 @@ if {$round > 1} {
       utl::warn FLW 56 "$name: [format %.3f [expr {$short * 1e9}]] ns under its budget, setup $setup ns leaves no room for a delay cell"
       continue
     }
+    lassign [ahead_of_repeaters $pin $iterm] pin iterm
     lassign [$iterm getAvgXY] found x y
     insert_buffer -load_pins [list $pin] -buffer_cell $cell \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -327,8 +347,9 @@ if {$round == 1} {
 # REPAIR ON EXTRACTED VALUES
 # Sizing for setup in the first round, on the extracted values. Then, in each
 # round, every pin that extraction found over a library's slew or load limit
-# (the report read before any repair) gets a buffer: a macro input one at the
-# pin, so that the long wire ends on a standard cell; any other pin one beside
+# (the report read before any repair) gets a buffer: a macro input an
+# sg13g2_buf_16 at the pin, so that the long wire ends on a standard cell
+# strong enough for a partition input's limit; any other pin one beside
 # its net's driver, as for long wires. repair_design does not serve here: on
 # the extracted values it builds its trees from the global routes, which are
 # stale once the incremental global route has begun (RSZ-0074), and on
@@ -355,7 +376,7 @@ if {$extracted} {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
-      insert_buffer -load_pins [list [sta::find_pin $name]] -buffer_cell sg13g2_buf_4 \
+      insert_buffer -load_pins [list [sta::find_pin $name]] -buffer_cell sg13g2_buf_16 \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_load_${round}_$electrical_buffers -net_name eco_load_net_${round}_$electrical_buffers
       incr electrical_buffers

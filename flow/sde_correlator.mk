@@ -66,3 +66,10 @@ FINAL_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # ABSTRACT
 # The views come from the routed partition, with its extracted parasitics.
 ABSTRACT_SOURCE := 6_final
+# Transition grids of the timing model's tables in ns. Inputs are held to a
+# limit below 0.1 ns, so the input grid is dense up to there and has room
+# above; the clock grid covers the top's tree at the clock pin.
+ABSTRACT_CLOCK_SLEWS := 0.01 0.03 0.05 0.075 0.1 0.15 0.2 0.3 0.5
+ABSTRACT_INPUT_SLEWS := 0.01 0.03 0.05 0.075 0.1 0.15 0.2 0.3 0.5 0.8 1.2 1.6
+# Length in um of the top's wire from the buffer at a pin, in the slew limit.
+ABSTRACT_PIN_WIRE := 50
