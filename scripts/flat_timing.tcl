@@ -1,4 +1,4 @@
-# Usage: scripts/flat_timing.sh [--no-spef] [--no-top-tree] [--run NAME] [--partition-netlist FILE] [--partition-spef FILE] [--partition-sdc FILE] [--top-netlist FILE] [--top-spef FILE] [--top-sdc FILE] OUT_DIR
+# Usage: scripts/flat_timing.sh [--no-spef] [--no-top-tree] [--run NAME] [--partition-netlist FILE] [--partition-spef FILE] [--partition-sdc FILE] [--partition-views FILE] [--top-netlist FILE] [--top-spef FILE] [--top-sdc FILE] [--top-odb FILE] OUT_DIR
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -46,6 +46,12 @@ proc read_table {file} {
   return $rows
 }
 
+# {bus place} of a port bit, the place naming the instance and the bit
+proc bus_of {context bit} {
+  set bus [regsub {\[[0-9]+\]$} $bit {}]
+  return [list $bus [expr {$bus eq $bit ? $context : "$context [string range $bit [string length $bus] end]"}]]
+}
+
 if {$out eq ""} {
   fail "no output folder given"
 }
@@ -64,13 +70,15 @@ set top_spef [setting FLAT_TOP_SPEF build/$top_module/6_final_CORNER.spef]
 set partition_sdc [setting FLAT_PARTITION_SDC constraints/$partition_module/MODE.sdc]
 set partition_written_sdc [setting FLAT_PARTITION_WRITTEN_SDC build/$partition_module/views/$partition_module.sdc]
 set top_sdc [setting FLAT_TOP_SDC constraints/$top_module/MODE.sdc]
+set partition_views [setting FLAT_PARTITION_VIEWS build/$partition_module/views/${partition_module}_CORNER.lib]
+set top_odb [setting FLAT_TOP_ODB build/$top_module/6_final.odb]
 
 # DRIVER
 # Each mode and corner runs in an sta session of its own, all four at once on
 # one thread each, and this session merges their tables.
 if {$corner eq ""} {
   set start [clock seconds]
-  file delete -force {*}[glob -nocomplain $out/*.tsv $out/*.csv $out/*.rst $out/summary.txt $out/slow $out/fast]
+  file delete -force {*}[glob -nocomplain $out/*.tsv $out/*.csv $out/*.rst $out/summary.txt $out/pin_wires.log $out/slow $out/fast]
   set runs {}
   foreach mode_name $modes {
     file delete -force $out/$mode_name
@@ -79,27 +87,37 @@ if {$corner eq ""} {
       set ::env(FLAT_MODE) $mode_name
       set ::env(FLAT_CORNER) $corner_name
       set command [list [info nameofexecutable] -no_splash -threads 1 -exit [file normalize [info script]]]
-      lappend runs "$mode_name $corner_name" [open |[concat $command [list >& $out/$mode_name/$corner_name/run.log]] w]
+      set log $out/$mode_name/$corner_name/run.log
+      lappend runs "$mode_name $corner_name" [open |[concat $command [list >& $log]] w] $log
     }
   }
   unset ::env(FLAT_MODE) ::env(FLAT_CORNER)
+
+  # The top's drivers and wires at the partition inputs come from the
+  # layout, in an openroad session beside the timing sessions.
+  set ::env(PIN_WIRES_ODB) $top_odb
+  set ::env(PIN_WIRES_MODULE) $partition_module
+  set ::env(PIN_WIRES_OUT) $out/pin_wires.tsv
+  set command [list openroad -exit -no_init -threads 1 [file join [file dirname [file normalize [info script]]] pin_wires.tcl]]
+  lappend runs "pin wires" [open |[concat $command [list >& $out/pin_wires.log]] w] $out/pin_wires.log
+
   set broken {}
-  foreach {name pipe} $runs {
+  foreach {name pipe log} $runs {
     if {![catch {close $pipe}]} continue
     set reason "stopped ($::errorCode)"
-    foreach line [read_table $out/[join $name /]/run.log] {
-      if {[regexp {FAIL  flat_timing \S+ \S+: (.*)$} $line -> text] || [regexp {^(Error.*)$} $line -> text]} {
+    foreach line [expr {[file readable $log] ? [read_table $log] : {}}] {
+      if {[regexp {FAIL  (?:flat_timing \S+ \S+|pin_wires): (.*)$} $line -> text] || [regexp {^(Error.*)$} $line -> text]} {
         set reason $text
       }
     }
     dict lappend broken $reason $name
   }
   if {[dict size $broken]} {
-    fail "[join [lmap {reason names} $broken {string cat [join $names {, }] ": " $reason}] {; }], logs in $out/MODE/CORNER/run.log"
+    fail "[join [lmap {reason names} $broken {string cat [join $names {, }] ": " $reason}] {; }], logs in $out/MODE/CORNER/run.log and $out/pin_wires.log"
   }
 
   # MERGED TABLES
-  foreach table {port_bits clock_groups sram_clock} {
+  foreach table {port_bits clock_groups sram_clock references} {
     set lines {}
     foreach mode_name $modes {
       set counts {}
@@ -139,6 +157,24 @@ if {$corner eq ""} {
     }
   }
 
+  # PIN WIRES
+  if {![file readable $out/pin_wires.tsv]} {
+    fail "no table of the top's drivers and wires, $out/pin_wires.tsv ($out/pin_wires.log)"
+  }
+  set rows [read_table $out/pin_wires.tsv]
+  set wire_header [split [lindex $rows 0] \t]
+  set wires {}
+  foreach line [lrange $rows 1 end] {
+    set entry {}
+    foreach field $wire_header value [split $line \t] {
+      dict set entry $field $value
+    }
+    dict set wires "[dict get $entry context] [dict get $entry port]" $entry
+  }
+  if {![dict size $wires]} {
+    fail "$out/pin_wires.tsv has no rows"
+  }
+
   # SOURCE LINE
   # Names the run, the commit and every database read, with the start of
   # its sha256, so that a table can be traced to what was timed.
@@ -163,16 +199,33 @@ if {$corner eq ""} {
   set run [setting FLAT_RUN "unnamed"]
   set source_line "Generated by scripts/flat_timing.tcl at [clock format $start -gmt 1 -format {%Y-%m-%d %H:%M UTC}], run $run, commit $commit, $basis, from [join $sources {, }]."
 
+  # The hand-off counts the timed files of the source line, so the views and
+  # the layout are named on a line of their own.
+  set sources {}
+  foreach file [concat [lmap corner_name $corners {string map [list CORNER $corner_name] $partition_views}] [list $top_odb]] {
+    if {[catch {exec sha256sum $file} sum]} {
+      fail "no checksum of $file: $sum"
+    }
+    lappend sources "$file [string range $sum 0 11]"
+  }
+  set limit_line "Slew limits read from [join [lrange $sources 0 end-1] {, }], the top's drivers and wires from [lindex $sources end]."
+
   # PORT TABLE
   # Every bit in every instance, mode, corner and check. Fields with a comma
   # are quoted for the CSV.
   set header [split [lindex $merged(port_bits) 0] \t]
   lassign [lmap field {context port direction mode corner check margin_ns verdict} {lsearch -exact $header $field}] \
     context_column port_column direction_column mode_column corner_column check_column margin_column verdict_column
-  set lines [list "# $source_line" [join $header ,]]
+  set electrical_columns [lmap field {slew_ns slew_limit_ns slew_verdict top_load_ff load_assumed_ff} {lsearch -exact $header $field}]
+  if {-1 in $electrical_columns} {
+    fail "port_bits.tsv lacks a slew or load column"
+  }
+  set lines [list "# $source_line" "# $limit_line" [join $header ,]]
   set worst {}
   set misses {}
   set buses {}
+  set slews {}
+  set loads {}
   foreach line [lrange $merged(port_bits) 1 end] {
     set row [split $line \t]
     lappend lines [join [lmap field $row {
@@ -180,6 +233,20 @@ if {$corner eq ""} {
     }] ,]
     lassign [lmap column [list $context_column $port_column $direction_column $mode_column $corner_column $check_column $margin_column $verdict_column] {lindex $row $column}] \
       context bit direction mode_name corner_name check margin verdict
+    lassign [lmap column $electrical_columns {lindex $row $column}] slew limit slew_verdict load assumed
+
+    # Slews and loads, once a pin
+    if {$direction eq "input" && $check ne "clock"} {
+      if {![string is double -strict $slew] || ![string is double -strict $limit]} {
+        fail "$context $bit has no slew against a limit at $mode_name $corner_name"
+      }
+      dict set slews "$mode_name $corner_name" "$context $bit" [list $slew $limit $slew_verdict]
+    } elseif {$direction eq "output"} {
+      if {!$no_spef && ![string is double -strict $load] && $load ne "open"} {
+        fail "$context $bit has no top load at $mode_name $corner_name"
+      }
+      dict set loads "$mode_name $corner_name" "$context $bit" [list $load $assumed]
+    }
     if {$verdict in {miss unconstrained}} {
       lappend misses "$context $bit $mode_name $corner_name $check $margin"
     }
@@ -216,14 +283,49 @@ if {$corner eq ""} {
   }
   write_lines $out/ports.csv $lines
 
+  # Worst slew and top load of each bus
+  dict for {key pins} $slews {
+    lassign $key mode_name corner_name
+    dict for {pin figure} $pins {
+      lassign [bus_of {*}$pin] bus place
+      lassign $figure slew limit slew_verdict
+      set cell "slew $corner_name"
+      if {![dict exists $buses [list $mode_name $bus] $cell]} {
+        dict set buses [list $mode_name $bus] $cell [list $slew $limit $place 0 0]
+      }
+      lassign [dict get $buses [list $mode_name $bus] $cell] worst_slew - worst_place over count
+      if {$slew > $worst_slew} {
+        lassign [list $slew $place] worst_slew worst_place
+      }
+      dict set buses [list $mode_name $bus] $cell [list $worst_slew $limit $worst_place [expr {$over + ($slew_verdict eq "over")}] [incr count]]
+    }
+  }
+  set assumed_loads {}
+  dict for {key pins} $loads {
+    lassign $key mode_name corner_name
+    dict for {pin figure} $pins {
+      lappend assumed_loads [lindex $figure 1]
+      lassign [bus_of {*}$pin] bus place
+      set load [lindex $figure 0]
+      if {![string is double -strict $load]} continue
+      set entry [dict get $buses [list $mode_name $bus]]
+      if {![dict exists $entry load] || $load > [lindex [dict get $entry load] 0]} {
+        dict set buses [list $mode_name $bus] load [list $load "$place, $corner_name"]
+      }
+    }
+  }
+  set assumed_loads [lsort -unique $assumed_loads]
+
   set title "Partition ports in flat timing"
-  set lines [list $title [string repeat = [string length $title]] "" $source_line ""]
+  set lines [list $title [string repeat = [string length $title]] "" $source_line "" $limit_line ""]
   lappend lines "Each row gives the least margin of a port over its bits and the four instances, setup at the slow corner and hold at the fast one, with the bit and instance where it falls.\
     An input is held against its input delay and an output against the time the partition was closed to.\
     Misses count every check at both corners. Every bit is in ports.csv beside this table."
+  lappend lines "" "An input's slew is the worst transition at the loads inside the instance, over its bits and the four instances, against the max_transition of the corner's partition view, with the count of pin bits over it.\
+    An output's top load is the top net's wire from the top's SPEF and the pins of the top's loads, the largest over its bits, the instances and both corners, against the [join $assumed_loads { or }] fF that the partition was closed with."
   foreach mode_name $modes {
-    lappend lines "" ".. list-table:: [dict get {func "Function mode" shift "Shift mode"} $mode_name] ($mode_name), margins in ns" "   :header-rows: 1" ""
-    lappend lines "   * - port" "     - dir" "     - bits" "     - setup, slow" "     - hold, fast" "     - misses"
+    lappend lines "" ".. list-table:: [dict get {func "Function mode" shift "Shift mode"} $mode_name] ($mode_name), margins and slews in ns, loads in fF" "   :header-rows: 1" ""
+    lappend lines "   * - port" "     - dir" "     - bits" "     - setup, slow" "     - hold, fast" "     - misses" "     - slew, slow" "     - slew, fast" "     - top load"
     dict for {key entry} $buses {
       lassign $key bus_mode bus
       if {$bus_mode ne $mode_name} continue
@@ -238,10 +340,48 @@ if {$corner eq ""} {
           lappend cells -
         }
       }
+      foreach corner_name $corners {
+        if {[dict exists $entry "slew $corner_name"]} {
+          lassign [dict get $entry "slew $corner_name"] slew limit place over count
+          lappend cells "$slew ($place), $over of $count over $limit"
+        } else {
+          lappend cells -
+        }
+      }
+      lappend cells [expr {[dict exists $entry load] ? "[lindex [dict get $entry load] 0] ([lindex [dict get $entry load] 1])" : "-"}]
       set width [llength [dict get $entry bits]]
       lappend lines "   * - ``$bus``" "     - [dict get {input in output out} [dict get $entry direction]]" "     - $width" \
-        "     - [lindex $cells 0]" "     - [lindex $cells 1]" "     - [dict get $entry misses]"
+        "     - [lindex $cells 0]" "     - [lindex $cells 1]" "     - [dict get $entry misses]" \
+        "     - [lindex $cells 2]" "     - [lindex $cells 3]" "     - [lindex $cells 4]"
     }
+  }
+
+  # SLOWEST INPUTS
+  # The ten worst slews in function mode at the slow corner, with the top's
+  # driver, its distance to the pin and the routed length of the top net.
+  if {![dict exists $slews "func slow"]} {
+    fail "no input slew in function mode at the slow corner"
+  }
+  set ranked [lsort -real -decreasing -index 1 [lmap {pin figure} [dict get $slews "func slow"] {list $pin [lindex $figure 0] [lindex $figure 1]}]]
+  set slowest {}
+  foreach item [lrange $ranked 0 9] {
+    lassign $item pin slew limit
+    if {![dict exists $wires $pin]} {
+      fail "$out/pin_wires.tsv has no row for $pin"
+    }
+    set wire [dict get $wires $pin]
+    foreach field {distance_um routed_um} {
+      if {![string is double -strict [dict get $wire $field]]} {
+        fail "$pin has no $field in $out/pin_wires.tsv ([dict get $wire driver_cell])"
+      }
+    }
+    lappend slowest [list $pin $slew $limit [dict get $wire driver_pin] [dict get $wire driver_cell] [dict get $wire distance_um] [dict get $wire routed_um] [dict get $wire net]]
+  }
+  lappend lines "" ".. list-table:: Slowest input pins, function mode, slow corner" "   :header-rows: 1" ""
+  lappend lines "   * - pin" "     - slew (ns)" "     - limit (ns)" "     - top driver" "     - distance (um)" "     - top net routed (um)"
+  foreach item $slowest {
+    lassign $item pin slew limit driver cell distance routed net
+    lappend lines "   * - [lindex $pin 0] ``[lindex $pin 1]``" "     - $slew" "     - $limit" "     - ``$driver`` ($cell)" "     - $distance" "     - $routed (``$net``)"
   }
   write_lines $out/ports.rst $lines
 
@@ -287,11 +427,44 @@ if {$corner eq ""} {
   }
   append port_text ", [llength $misses] bit rows below budget"
   lappend lines "$prefix$port_text"
+
+  # Slews, loads and the slowest inputs
+  set slew_over {}
+  set slew_texts {}
+  foreach mode_name $modes {
+    foreach corner_name $corners {
+      set key "$mode_name $corner_name"
+      set ranked [lsort -real -decreasing -index 1 [lmap {pin figure} [dict get $slews $key] {list $pin {*}$figure}]]
+      set over [lmap item $ranked {expr {[lindex $item 3] eq "over" ? $item : [continue]}}]
+      dict set slew_over $key $over
+      lassign [lindex $ranked 0] pin slew limit
+      lappend lines "${prefix}input slew at $key: worst $slew ns ($pin, limit $limit ns), [llength $over] of [llength $ranked] pins over their limits"
+      if {$mode_name eq "func"} {
+        lappend slew_texts "$corner_name $slew ns ([llength $over] over)"
+      }
+    }
+  }
+  foreach corner_name $corners {
+    set pins [dict get $loads "func $corner_name"]
+    if {$no_spef} {
+      lappend lines "${prefix}top load of the outputs at $corner_name: not measured without SPEF"
+      continue
+    }
+    set ranked [lsort -real -decreasing -index 1 [lmap {pin figure} $pins {expr {[lindex $figure 0] eq "open" ? [continue] : [list $pin {*}$figure]}}]]
+    set above [lmap item $ranked {expr {[lindex $item 1] > [lindex $item 2] ? $item : [continue]}}]
+    lassign [lindex $ranked 0] pin load assumed
+    lappend lines "${prefix}top load of the outputs at $corner_name: worst $load fF ($pin) against $assumed fF assumed,\
+      [llength $above] of [llength $ranked] above it, [expr {[dict size $pins] - [llength $ranked]}] more open in the top"
+  }
+  foreach item $slowest {
+    lassign $item pin slew limit driver cell distance routed net
+    lappend lines "${prefix}slow input at func slow: $slew ns at $pin, driven by $driver ($cell) $distance um away, top net $net $routed um routed"
+  }
   set unannotated [tcl::mathfunc::max {*}[lmap key [dict keys $figures] {dict get $figures $key unannotated}]]
   set slack_text [join [lmap mode_name $modes {string cat "$mode_name setup slow " [dict get $figures "$mode_name slow" setup_wns] \
     " ns, hold fast " [dict get $figures "$mode_name fast" hold_wns] " ns"}] ", "]
-  set summary [format "flat_timing: %s %s, %s, clock spread %s, %s, unannotated nets %s, %d s, tables in %s" \
-    $basis $slack_text $port_text [join $spreads {, }] $sram_text [expr {$no_spef ? "not checked" : $unannotated}] \
+  set summary [format "flat_timing: %s %s, %s, input slew func %s, clock spread %s, %s, unannotated nets %s, %d s, tables in %s" \
+    $basis $slack_text $port_text [join $slew_texts {, }] [join $spreads {, }] $sram_text [expr {$no_spef ? "not checked" : $unannotated}] \
     [expr {[clock seconds] - $start}] $out]
   lappend lines $summary
 
@@ -310,6 +483,14 @@ if {$corner eq ""} {
   }
   dict for {key names} $late {
     lappend problems "[llength $names] banks clocked after their capture registers at $key, as [lindex $names 0]"
+  }
+  dict for {key over} $slew_over {
+    if {[llength $over]} {
+      lappend problems "[llength $over] input pins over their slew limit at $key, as [join [lmap item [lrange $over 0 2] {
+        lassign $item pin slew limit
+        string cat $pin " " $slew " ns against " $limit
+      }] {; }]"
+    }
   }
   if {[llength $problems]} {
     lappend lines "${prefix}FAIL  flat_timing: [join $problems {, }], ports in $out/ports.csv"
@@ -452,11 +633,90 @@ proc spef_design {file} {
   return $design
 }
 
+# {pin limit} for every input pin of a Liberty view, the limit its
+# max_transition in ns or "" where it has none. A pin of a bus without a
+# limit of its own takes the bus's, as Liberty has it.
+proc view_limits {file} {
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\mtime_unit\s*:\s*"?(1|10|100)(ns|ps)"?\s*;} $text -> value unit]} {
+    error "no time_unit of 1ns, 100ps, 10ps or 1ps"
+  }
+  set scale [expr {$value * ($unit eq "ns" ? 1.0 : 0.001)}]
+  set depth 0
+  set groups {}
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")]+?)"?\s*\)\s*\{} $line -> kind name]} {
+      set bus [expr {[llength $groups] && [lindex $groups end 1] eq "bus" ? [lindex $groups end 2] : ""}]
+      lappend groups [list [expr {$depth + 1}] $kind $name]
+      dict set found [list $kind $name] [dict create direction "" max_transition "" bus $bus]
+    } elseif {[llength $groups] && [lindex $groups end 0] == $depth
+        && [regexp {^\s*(direction|max_transition)\s*:\s*"?([^";\s]+)"?\s*;} $line -> attribute value]} {
+      dict set found [lrange [lindex $groups end] 1 2] $attribute $value
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    while {[llength $groups] && [lindex $groups end 0] > $depth} {
+      set groups [lrange $groups 0 end-1]
+    }
+  }
+  set limits {}
+  dict for {key entry} $found {
+    lassign $key kind name
+    if {$kind ne "pin"} continue
+    set bus [dict get $entry bus]
+    foreach attribute {direction max_transition} {
+      if {[dict get $entry $attribute] eq "" && $bus ne "" && [dict exists $found [list bus $bus]]} {
+        dict set entry $attribute [dict get $found [list bus $bus] $attribute]
+      }
+    }
+    if {[dict get $entry direction] ne "input"} continue
+    set limit [dict get $entry max_transition]
+    dict set limits $name [expr {[string is double -strict $limit] ? $limit * $scale : $limit}]
+  }
+  if {![dict size $limits]} {
+    error "no input pin"
+  }
+  return $limits
+}
+
+# {net capacitance} in fF for every net of a SPEF, from the totals of its
+# D_NET lines, which hold the wire alone (PIN_CAP NONE).
+proc spef_wire_caps {file} {
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(PF|FF)\s*$} $text -> value unit]} {
+    error "no C_UNIT in PF or FF"
+  }
+  if {![regexp -line {^\*DESIGN_FLOW.*"PIN_CAP NONE"} $text]} {
+    error "its net totals may hold pin capacitance (no PIN_CAP NONE)"
+  }
+  set scale [expr {$value * ($unit eq "PF" ? 1000.0 : 1.0)}]
+  set start [string first "\n*D_NET " $text]
+  if {$start < 0} {
+    error "no D_NET"
+  }
+  set map {}
+  foreach {- index name} [regexp -all -inline -line {^\*(\d+)\s+(\S+)$} [string range $text 0 $start]] {
+    dict set map *$index $name
+  }
+  set caps {}
+  foreach {- name total} [regexp -all -inline -line {^\*D_NET\s+(\S+)\s+(\S+)} [string range $text $start end]] {
+    if {[dict exists $map $name]} {
+      set name [dict get $map $name]
+    }
+    dict set caps [regsub -all {\\(.)} $name {\1}] [expr {$total * $scale}]
+  }
+  return $caps
+}
+
 set start [clock seconds]
 set here $out/$mode/$corner
 file mkdir $here
 set names [list MODE $mode CORNER $corner]
-foreach name {partition_spef top_spef partition_sdc top_sdc} {
+foreach name {partition_spef top_spef partition_sdc top_sdc partition_views} {
   set $name [string map $names [set $name]]
 }
 foreach name {FLOW_HOME PDK_ROOT} {
@@ -531,7 +791,7 @@ foreach name $sram_names {
   lappend libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${name}_[lindex $conditions 1].lib
 }
 
-set files [list {*}$libraries $partition_netlist $top_netlist $partition_sdc $top_sdc]
+set files [list {*}$libraries $partition_netlist $top_netlist $partition_sdc $top_sdc $partition_views]
 if {!$no_spef} {
   lappend files $partition_spef $top_spef
 }
@@ -579,6 +839,26 @@ if {![dict size $contexts]} {
 }
 say "linked $top_module flat with [dict size $contexts] instances of $partition_module: [dict keys $contexts]"
 
+# SLEW LIMITS
+# Every input but the clock must have a max_transition in the corner's view.
+if {[catch {view_limits $partition_views} limits]} {
+  fail "$partition_views could not be read for its slew limits: $limits"
+}
+set unlimited {}
+set pins [[lindex [dict values $contexts] 0] pin_iterator]
+while {[$pins has_next]} {
+  set pin [$pins next]
+  set port [$pin port_name]
+  if {[get_property $pin direction] ne "input" || [budget_of $budget_lines clock $port] ne ""} continue
+  if {![dict exists $limits $port] || ![string is double -strict [dict get $limits $port]]} {
+    lappend unlimited $port
+  }
+}
+$pins finish
+if {[llength $unlimited]} {
+  fail "[llength $unlimited] input pins have no max_transition in $partition_views, as [join [lrange $unlimited 0 4] {, }]"
+}
+
 # PARASITICS
 if {!$no_spef} {
   foreach {file design} [list $top_spef $top_module $partition_spef $partition_module] {
@@ -599,6 +879,24 @@ if {!$no_spef} {
 # CONSTRAINTS
 source scripts/top_sdc.tcl
 read_top_sdc $top_sdc $no_top_tree
+
+# REFERENCE REGISTERS
+# The register that each clock's port budgets count from, and its latency,
+# so that the model check can count from the same time.
+set rows [list [join {basis mode corner clock pin latency_ns} \t]]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  set pin $::clock_arrival::chosen($key)
+  set clock [lindex [split $key ,] 0]
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $pins $pin]} {
+    fail "no latency for the reference register [get_full_name $pin] of $clock"
+  }
+  lappend rows [join [list $basis $mode $corner $clock [get_full_name $pin] [ns [lindex [dict values [dict get $pins $pin]] 0]]] \t]
+}
+if {[llength $rows] < 2} {
+  fail "no reference register in $top_sdc"
+}
+write_lines $here/references.tsv $rows
 set clock_ports {}
 foreach clock [all_clocks] {
   lappend clock_ports {*}[$clock sources]
@@ -799,6 +1097,23 @@ proc required {drivers loads side} {
   return [expr {$side eq "max" ? [tcl::mathfunc::min {*}$times] : [tcl::mathfunc::max {*}$times]}]
 }
 
+# TOP LOADS
+# An output's load in the top is the top net's wire, from the top's SPEF,
+# and the pins of the top's loads on it, against the load that the partition
+# was closed with.
+set channel [open $partition_sdc r]
+set sdc_text [read $channel]
+close $channel
+if {![regexp -line {^\s*set_load\s+([0-9.eE+-]+)\s+\[all_outputs\]\s*$} $sdc_text -> assumed_load]} {
+  fail "$partition_sdc sets no load on all outputs"
+}
+set assumed_load [format %.1f [expr {$assumed_load * 1000}]]
+set wire_caps {}
+if {!$no_spef && [catch {spef_wire_caps $top_spef} wire_caps]} {
+  fail "$top_spef could not be read for its net capacitances: $wire_caps"
+}
+set scene [sta::cmd_scene]
+
 # PORT TABLE
 # The pin itself has no timing node. An input is measured at its nearest
 # load inside, the one reached first, and an output at the partition's own
@@ -808,7 +1123,8 @@ proc required {drivers loads side} {
 # clock uncertainty for setup, and against the uncertainty less the output
 # delay for hold, because the partition closed its outputs with that
 # uncertainty and the flat path charges it again.
-set rows [list [join {basis context port direction mode corner check flat_ns budget_ns margin_ns verdict flat_slack_ns measured_at} \t]]
+set rows [list [join {basis context port direction mode corner check flat_ns budget_ns margin_ns verdict flat_slack_ns measured_at
+  slew_ns slew_limit_ns slew_verdict top_load_ff load_assumed_ff} \t]]
 dict for {context instance} $contexts {
   set times {}
   dict for {name entry} [dict get $sinks clk] {
@@ -846,8 +1162,44 @@ dict for {context instance} $contexts {
     set row [list $basis $context $port $direction $mode $corner]
 
     if {[budget_of $budget_lines clock $port] ne ""} {
-      lappend rows [join [concat $row [list clock [format %.3f $mean] - - reference - "[llength $times] registers"]] \t]
+      lappend rows [join [concat $row [list clock [format %.3f $mean] - - reference - "[llength $times] registers" - - - - -]] \t]
       continue
+    }
+
+    # Slew at the pin, the worst at the loads inside that instance
+    set electrical {- - - - -}
+    if {$direction eq "input"} {
+      set slew ""
+      foreach load $inside_loads {
+        foreach edge {rise fall} {
+          set value [get_property $load slew_max_$edge]
+          if {[string is double -strict $value] && ($slew eq "" || $value > $slew)} {
+            set slew $value
+          }
+        }
+      }
+      if {$slew eq ""} {
+        fail "$context/$port has no slew at a load inside, [llength $inside_loads] loads"
+      }
+      set limit [dict get $limits $port]
+      set electrical [list [format %.3f $slew] [format %.3f $limit] [expr {$slew > $limit ? "over" : "pass"}] - -]
+    } elseif {$no_spef} {
+      set electrical [list - - - - $assumed_load]
+    } elseif {![llength $outside] && ![dict exists $wire_caps [get_full_name [$pin net]]]} {
+      set electrical [list - - - open $assumed_load]
+    } else {
+      set top_net [get_full_name [$pin net]]
+      if {![dict exists $wire_caps $top_net]} {
+        fail "$context/$port: its top net $top_net has no D_NET in $top_spef"
+      }
+      set load [dict get $wire_caps $top_net]
+      foreach other $outside_loads {
+        if {[$other is_top_level_port]} {
+          fail "$context/$port drives the top port [get_full_name $other], whose load the top's SDC sets"
+        }
+        set load [expr {$load + [[$other liberty_port] capacitance $scene max] * 1e15}]
+      }
+      set electrical [list - - - [format %.1f $load] $assumed_load]
     }
 
     set case [budget_of $budget_lines case $port]
@@ -855,7 +1207,7 @@ dict for {context instance} $contexts {
       set values [lsort -unique [lmap other $inside_loads {sta::pin_sim_logic_value $other}]]
       set verdict [expr {$values eq $case ? "pass" : "miss"}]
       if {![llength $values]} { set verdict open }
-      lappend rows [join [concat $row case [list [join $values /] $case - $verdict - "inside loads [llength $inside_loads]"]] \t]
+      lappend rows [join [concat $row case [list [join $values /] $case - $verdict - "inside loads [llength $inside_loads]"] $electrical] \t]
       continue
     }
 
@@ -909,7 +1261,7 @@ dict for {context instance} $contexts {
         set figure_text [format %.3f $figure]
         set margin [format %.3f $margin]
       }
-      lappend rows [join [concat $row [list $check $figure_text [format %.3f $budget] $margin $verdict $flat_slack $measured]] \t]
+      lappend rows [join [concat $row [list $check $figure_text [format %.3f $budget] $margin $verdict $flat_slack $measured] $electrical] \t]
     }
   }
   $pins finish
