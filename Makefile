@@ -34,7 +34,7 @@ export LIBS_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach block,$(BLOCKS),build/$(block)/views/$(block)_typ.lib)
 export LIBS_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
-  $(foreach block,$(BLOCKS),build/$(block)/views/$(block)_fast.lib)
+  $(foreach block,$(BLOCKS),build/$(block)/views/flow/$(block)_fast.lib)
 export CORNERS := slow fast
 KIT_FILES := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(LIBS_SLOW) $(LIBS_FAST)
 export GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
@@ -147,7 +147,7 @@ final: eco
 # corner's clock-to-output.
 abstract: $(if $(filter 6_final,$(ABSTRACT_SOURCE)),final,place)
 	$(if $(ABSTRACT_SOURCE),,$(error $(LEVEL) is not a hardened block: no ABSTRACT_SOURCE))
-	$(call run_stage,abstract,flow/common.tcl flow/obstructions.tcl flow/abstract.tcl $(BUILD)/$(ABSTRACT_SOURCE).odb $(wildcard $(BUILD)/6_final_*.spef) $(SDC_FILES) $(KIT_FILES),ABSTRACT_,\
+	$(call run_stage,abstract,flow/common.tcl flow/obstructions.tcl flow/abstract.tcl flow/liberty_tables.py $(BUILD)/$(ABSTRACT_SOURCE).odb $(wildcard $(BUILD)/6_final_*.spef) $(SDC_FILES) $(KIT_FILES),ABSTRACT_,\
 	  for corner in slow typ fast; do CORNERS=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done)
 
 # A script of one's own in the flow's environment, for diagnosis:
@@ -232,6 +232,10 @@ signoff:
 	fi; \
 	echo "make signoff: PASS  both levels signed off and every own check passed"
 
+# The partition's Liberty model against flat timing: no port bit of any
+# instance may be optimistic by more than this, in ns, in setup at slow or
+# hold at fast.
+MODEL_TOLERANCE := 0.02
 own-checks:
 	@failed=(); \
 	for level in sde_correlator priego_sde; do \
@@ -246,6 +250,7 @@ own-checks:
 	scripts/scan_shift.py sde_correlator build/sde_correlator/6_final.v || failed+=("scan_shift sde_correlator"); \
 	scripts/scan_shift.py priego_sde build/priego_sde/6_final.v build/sde_correlator/6_final.v || failed+=("scan_shift priego_sde"); \
 	$(FLAT_TIMING) || failed+=(flat_timing); \
+	scripts/model_timing.py --tolerance $(MODEL_TOLERANCE) build/flat/model || failed+=(model_timing); \
 	if [ $${#failed[@]} -gt 0 ]; then \
 	  list=$$(printf ', %s' "$${failed[@]}"); echo "own-checks: FAIL  $${list:2}"; exit 1; \
 	fi; \

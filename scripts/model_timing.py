@@ -91,7 +91,8 @@ def main():
     out = os.path.abspath(arguments.out)
     os.makedirs(out, exist_ok=True)
     environment = dict(os.environ, MODEL_OUT=out, MODEL_NO_SPEF=str(int(arguments.no_spef)),
-                       MODEL_NO_TOP_TREE=str(int(arguments.no_top_tree)))
+                       MODEL_NO_TOP_TREE=str(int(arguments.no_top_tree)),
+                       MODEL_REFERENCES=os.path.join(os.path.dirname(os.path.abspath(arguments.flat)), "references.tsv"))
     for name, value in (("MODEL_LIBERTY", arguments.liberty), ("MODEL_TOP_NETLIST", arguments.top_netlist),
                         ("MODEL_TOP_SPEF", arguments.top_spef), ("MODEL_TOP_SDC", arguments.top_sdc)):
         if value:
@@ -170,6 +171,9 @@ def main():
              f"{len(model_only)} timed by the model only"]
     size, difference, context, port, corner = max(compared)
     lines.append(f"{basis} largest difference {difference:+.3f} ns at {context}/{port} ({CHECKS[corner]}, {corner})")
+    for label, pick in (("optimism", max), ("pessimism", min)):
+        size, difference, context, port, corner = pick(compared, key=lambda item: item[1])
+        lines.append(f"{basis} largest {label} {difference:+.3f} ns at {context}/{port} ({CHECKS[corner]}, {corner})")
     for difference, context, port, corner, check in sorted(optimistic, key=lambda item: -(item[0] or 1e9)):
         amount = "unconstrained in the model" if difference is None else f"by {difference:.3f} ns"
         lines.append(f"{basis} optimistic {amount}: {context}/{port} ({check}, {corner})")

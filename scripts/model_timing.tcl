@@ -74,9 +74,57 @@ if {!$no_spef && ![read_spef $top_spef]} {
 }
 
 # CONSTRAINTS
-# As in flat timing.
+# As in flat timing, but the port budgets count from the latency of flat
+# timing's own reference register: flat timing takes the register nearest the
+# mean of both levels' registers, and the model session sees only the top's,
+# whose mean was up to 0.07 ns earlier (fast corner, run r17). Each clock's
+# reference here is the top register whose latency is nearest that one.
+set references [setting MODEL_REFERENCES build/flat/references.tsv]
+if {![file readable $references]} {
+  fail "missing file $references, flat timing's reference registers"
+}
+set channel [open $references]
+set targets {}
+foreach line [lrange [split [string trim [read $channel]] \n] 1 end] {
+  lassign [split $line \t] - mode_name corner_name clock pin latency
+  if {$mode_name eq "func" && $corner_name eq $corner} {
+    dict set targets $clock $latency
+  }
+}
+close $channel
+proc model_reference {clock} {
+  if {![dict exists $::targets $clock]} {
+    fail "no reference latency of $clock at $::corner in $::references"
+  }
+  set target [expr {[dict get $::targets $clock] * 1e-9}]
+  lassign [::clock_arrival::measure $clock] name pins means
+  set best ""
+  dict for {pin corners} $pins {
+    set latency [lindex [dict values $corners] 0]
+    if {$best eq "" || abs($latency - $target) < $distance} {
+      set best $pin
+      set distance [expr {abs($latency - $target)}]
+    }
+  }
+  if {$best eq ""} {
+    fail "no top register of $clock"
+  }
+  puts [format "model_timing %s: %s counts from %s, %.4f ns from flat timing's reference" $::corner $clock [get_full_name $best] [expr {$distance * 1e9}]]
+  return [list -clock $clock -reference_pin $best]
+}
+set channel [open $top_sdc]
+set text [read $channel]
+close $channel
+set count [regsub -all {\[at_mean_arrival (\w+)\]} $text {[model_reference \1]} text]
+if {!$count} {
+  fail "$top_sdc takes no port budget from at_mean_arrival"
+}
+set model_sdc $out/model_${corner}_func.sdc
+set channel [open $model_sdc w]
+puts -nonewline $channel $text
+close $channel
 source scripts/top_sdc.tcl
-read_top_sdc $top_sdc $no_top_tree
+read_top_sdc $model_sdc $no_top_tree
 
 # PIN SLACK
 set rows [list [join {context port direction corner check model_slack_ns} \t]]
