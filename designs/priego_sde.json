@@ -71,7 +71,8 @@
       "+test=ratio_boundary",
       "+test=registers",
       "+test=corner_rate",
-      "+test=wide_frame"
+      "+test=wide_frame",
+      "+test=counter_age"
     ]
   },
   "spec": "doc/plan.rst",

@@ -8,6 +8,7 @@ module priego_sde_tb;
   // BENCH CONSTANTS
   localparam int FRAME_SEEN = 16;         // edges until a pixel event reaches the corner port
   localparam int CONFIG_SEEN = 65;        // 64 core cycles after the data phase, plus one for the clock race
+  localparam int COUNT_SEEN = 7;          // two core and three fabric edges from a take to a read that counts it, less one for the clock race
   localparam int FRAME_GUARD = 128;       // least spacing of a core reset release and the next frame start
   localparam int FIRST_FRAME_EDGE = 6;    // first edge after a core reset release whose frame start counts
   localparam int RESET_HOLD_LONG = 40;
@@ -2390,6 +2391,56 @@ module priego_sde_tb;
     end
   endtask
 
+  // RUN: COUNTER AGE
+  // A count leaves the core in a snapshot taken when the status request rises, and the fabric
+  // takes it only after the request has passed its two synchronizer stages. So no read may count
+  // a corner taken fewer than COUNT_SEEN edges before the read's data phase.
+  task automatic check_counter_age();
+    int corners;
+    int answered_low;
+    int answered_high;
+    int newest;
+    foreach (counter_reads[i]) begin
+      epoch_counts(epoch, counter_reads[i].data_edge - COUNT_SEEN, corners, answered_low, answered_high);
+      newest = (counter_reads[i].addr == REG_CORNERS) ? corners : answered_high;
+      if (int'(counter_reads[i].value) > newest) begin
+        fail($sformatf("read of %s at edge %0d returned %0d, but only %0d corners were taken by edge %0d", (counter_reads[i].addr == REG_CORNERS) ? "CORNERS" : "ANSWERED", counter_reads[i].data_edge, counter_reads[i].value, newest, counter_reads[i].data_edge - COUNT_SEEN));
+      end
+    end
+  endtask
+
+  task automatic run_counter_age();
+    ahb_op_t ops[$];
+    open_run(9000, 128, 40);
+    fork
+      begin
+        prime_frame(64);
+        stream(1, run_height, run_width, 0, 0);
+      end
+    join_none
+
+    // answered bursts under back-to-back reads of one counter
+    wait_row(1, 2);
+    for (int burst = 0; burst < 4; burst++) begin
+      @(negedge clk);
+      repeat (ANSWER_DEPTH) begin
+        void'(queue_corner(K_LEFT));
+      end
+      ops.delete();
+      repeat (32) begin
+        ops.push_back(op_read(burst[0] ? REG_ANSWERED : REG_CORNERS));
+      end
+      ahb_run(ops, 1'b0);
+      wait_taken();
+      check_counter_age();
+      check_counters();
+      wait_edges(LAT + 16 + 5 * burst);
+    end
+    wait (pixel_done);
+    drain();
+    closing_reads();
+  endtask
+
   // RUN SELECTION
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2405,6 +2456,7 @@ module priego_sde_tb;
       "registers": run_registers();
       "corner_rate": run_corner_rate();
       "wide_frame": run_wide_frame();
+      "counter_age": run_counter_age();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
