@@ -289,11 +289,12 @@ handoff:
 	$(if $(RUN),,$(error make handoff needs RUN=NAME, the run that built the databases))
 	$(LEVEL_MAKE) abstract LEVEL=sde_correlator
 	$(LEVEL_MAKE) top-views LEVEL=priego_sde
+	scripts/top_model_check.py --tolerance $(MODEL_TOLERANCE) build/priego_sde/reports/top_model
 	scripts/handoff.sh --out $(HANDOFF) --run '$(RUN)' --budgets-before doc/plan.rst $(HANDOFF_FILES)
 
 # The top's own abstract and Liberty views, from its final database, one
 # session for each corner as for a block.
 top-views: final
 	$(if $(ABSTRACT_SOURCE),$(error $(LEVEL) is a hardened block, whose views come from make abstract))
-	$(call run_stage,views,flow/common.tcl flow/obstructions.tcl scripts/top_views.tcl $(BUILD)/6_final.odb $(wildcard $(BUILD)/6_final_*.spef) $(SDC_FILES) $(KIT_FILES),,\
+	$(call run_stage,views,flow/common.tcl flow/obstructions.tcl flow/liberty_tables.py scripts/top_views.tcl $(BUILD)/6_final.odb $(wildcard $(BUILD)/6_final_*.spef) $(SDC_FILES) $(KIT_FILES),,\
 	  for corner in slow typ fast; do CORNERS=$$corner $(OPENROAD) scripts/top_views.tcl || exit 1; done)

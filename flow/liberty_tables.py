@@ -9,7 +9,8 @@ POINTS_TSV has one line a point: clock transition, data transition (ns), the
 model's file, as write_timing_model wrote it with those transitions set on
 the clock and data inputs ('-' but at the first data transition), and a
 file of the checks at that point, one line
-a check: port, setup or hold, rise or fall, and the value in ns. The checks
+a check: port, setup or hold, rise or fall, the value in ns and, for a port
+checked against more than one clock, the clock. The checks
 replace the model's own values, which leave out the derates. Lines of the
 kind 'spread' give an output's earliest less its latest clock-to-output
 delay; with --earliest the delay arcs are moved by it.
@@ -186,9 +187,10 @@ def main():
             with open(fields[3]) as lines:
                 for check in lines:
                     words = check.split()
-                    if len(words) != 4 or words[1] not in ("setup", "hold", "spread") or words[2] not in ("rise", "fall"):
+                    if len(words) not in (4, 5) or words[1] not in ("setup", "hold", "spread") or words[2] not in ("rise", "fall") \
+                            or (len(words) == 5 and words[1] == "spread"):
                         fail(f"{fields[3]}: unreadable line '{check.strip()}'")
-                    checks[key][tuple(words[:3])] = float(words[3])
+                    checks[key][tuple(words[:3] + words[4:])] = float(words[3])
     clock_slews = sorted({clock for clock, _ in checks})
     data_slews = sorted({data for _, data in checks})
     if len(checks) != len(clock_slews) * len(data_slews) or len(clock_slews) < 2 or len(data_slews) < 2:
@@ -235,6 +237,9 @@ def main():
                     side = "hold" if kind.startswith(("hold_", "removal_")) else "setup"
                     edge = "rise" if table.kind.startswith("rise") else "fall"
                     wanted = (name, side, edge)
+                    clocked = wanted + (related.strip('"'),) if related is not None else None
+                    if clocked is not None and all(clocked in found for found in checks.values()):
+                        wanted = clocked
                     if not kind.startswith(("setup_", "hold_", "recovery_", "removal_")) or \
                             any(wanted not in found for found in checks.values()):
                         fail(f"{name}: no {side} check for a {edge} at every point, for its {kind} arc")
