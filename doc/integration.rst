@@ -334,7 +334,26 @@ Sign-off times the flat layout, with the partitions by their Liberty models, in 
      - +7.894
      - +0.100
 
-Every partition port, in all four contexts, meets its revised budget in flat timing of r17 at both corners and in both modes (table in the run records, ``r17_ports.rst``). The partition's Liberty model is optimistic at inputs with slow edges, by up to 0.596 ns in setup at slow (u_corr1 ``job_data[43]``) and 0.076 ns in hold at fast. A top timed with the model alone should keep that much margin at those pins, or be timed flat.
+Every partition port, in all four contexts, meets its revised budget in flat timing of r17 at both corners and in both modes (table in the run records, ``r17_ports.rst``).
+
+Partition timing model
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's Liberty views are made from the routed partition and its extracted parasitics, one OpenROAD session for each corner. In each session the checks are taken at every point of a grid of nine clock transitions (0.01 to 0.5 ns at ``clk``) and twelve input transitions (0.01 to 1.6 ns). At each point, with the input delay and the clock uncertainty at zero, a pin's setup is the period less its setup slack and its hold is its negated hold slack, so the partition SDC's derates and exceptions are in them. ``write_timing_model`` gives the delay arcs at each clock transition. ``flow/liberty_tables.py`` merges both into tables.
+
+- Setup and hold of every input, rise and fall, are tables of the clock pin's and the input's transition. ``rst_n`` reaches the registers' clears, and its recovery and removal checks are folded into its setup and hold.
+- Clock to output is a table of the clock pin's transition and the output load. The slow and typical views give the latest arrival, the fast view the earliest, so that hold at the fast corner is not read optimistic. Setup at fast and hold at slow are therefore read from the other extreme, by the spread of a port's own launch registers, which was under 0.5 ps on every output.
+- ``clk`` carries the partition's clock tree paths (its insertion delay) as tables of its transition, and its whole internal clock net as a lumped pin capacitance (146 fF).
+- Every input but ``clk`` carries the slew limit as ``max_transition``.
+
+The views are written with ``scan_en`` and ``test_mode`` free, so they serve both modes. In function mode that makes ``rst_n`` pessimistic by about 3.3 ns, since the test-mode bypass carries it straight to every clear. The lumped clock pin capacitance makes the top's driver of ``clk`` slower than it is with the net's resistance, which reads the partition's capture clock about 0.02 ns late at slow.
+
+The top's flow reads the fast view without its slew limit. Once a design-wide limit is set too, as in the flow's global route step, ``repair_design`` judges the least limit of all corners against what its buffers reach at the slow corner, and stops on the fast one (RSZ-0090). The top holds the fast corner through its repeaters, and flat timing checks every corner's limit.
+
+Partition input slew
+~~~~~~~~~~~~~~~~~~~~
+
+Whatever drives a partition input must keep its transition at the pin within the limit of the partition's views: 0.070 ns at slow, 0.040 ns at typical and 0.025 ns at fast, with every input but ``clk`` in every instance. The limit is the drive that the partition was closed to, an ``sg13g2_buf_4`` at the pin with 50 um of wire (derivation in the plan, section Timing and power budgets). The partition's tables reach 1.6 ns, so a slower edge is timed correctly, but the partition is then used outside the drive it was signed off with. The top's flow now gives every partition input its own pair of repeaters, an ``sg13g2_buf_4`` and an ``sg13g2_buf_16`` at the pin, set in the spine. The handed-off top (r17) predates them, and its pins reach 1.549 ns at slow (run records, ``pin_slew_r17.rst``). Each output drives the top's first buffer and its wire, which in r17 came to 6.0 to 42.9 fF against the 5 fF that the partition was closed with. The clock-to-output tables are indexed by load up to 300 fF, so that load is timed from the partition's own output buffer.
 
 Port constraints
 ----------------
@@ -470,8 +489,11 @@ Both levels are SIGNOFF PASS in the closing run of ``make signoff`` (fc6e6f5) an
      - sign-off's proof that sets aside the corner-start mutant has a fixed 38 s CPU limit. It ran out on all 15 cores at release 1.0 (25 of 30 against 26, SIGNOFF OPEN), and finished on 8 cores at release 1.0.1 (26 of 30). The mutant changes no port
      - overview ("Closed and open"), pending list
    * - timing model of the partition
-     - optimistic at inputs with slow edges, by up to 0.596 ns in setup at slow and 0.076 ns in hold at fast (r17)
-     - run record of r17
+     - the handed-off views (r17) are optimistic at inputs with slow edges, by up to 0.596 ns in setup at slow and 0.076 ns in hold at fast. The views of commit 97e1895 have transition tables and derated checks; against flat timing of r17 they are optimistic by up to 0.042 ns in setup at slow at 201 pin figures (0.02 ns allowed), mostly from the lumped clock pin capacitance and, at ``scan_out``, from a reference register 0.046 ns off flat timing's. They are not yet in a hand-off, and the top has not been rebuilt on them
+     - run record "Slew limit and table models"
+   * - partition input slew
+     - r17's top drives the partition inputs with up to 1.549 ns at slow, against the limit of 0.070 ns. The flow's repeaters meet the slow limit at placement (worst 0.045 ns), but the first global route then overflowed (GRT-0116), so no top has been built with them
+     - run record "Slew limit and table models"
    * - scan capture and test patterns
      - capture (``scan_en`` low, ``test_mode`` high) is not timed in any mode, and no test patterns or fault coverage exist
      - both modes' SDC

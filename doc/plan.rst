@@ -194,6 +194,30 @@ We revised them from flat timing of run r14's routed top before its ECO (``scrip
 
 The input budget keeps about 0.1 ns beyond the worst flat figure. Both hold budgets at -0.25 ns were tried first: the partition's tree then added 380 hold buffers, and its global route after repair ended with congestion (GRT-0116). With the input budget alone the tree added 311 and the global route 129, and it routed without overflow. Across the partition edges the flat hold slack itself was positive in that run (0.205 ns in, 0.094 ns out, at fast); the budgets are checked again by flat timing of the rebuilt top.
 
+The budgets hold only for the drive that the partition was closed to, so each input carries a slew limit beside them. It is not a budget revision, since it writes down the ``sg13g2_buf_4`` of the partition's SDC. The abstract stage derives it at each corner from the routed partition with its extracted parasitics. That buffer drives every input pin with 50 um of the top's wire (at the flow's per-corner wire capacitance) added to the pin's own load, and its own input is taken at the result, as in a chain of like repeaters. The worst pin sets the limit, rounded up to 5 ps.
+
+.. list-table:: Partition input slew limit (every input but ``clk``)
+   :header-rows: 1
+
+   * - corner
+     - worst transition (ns)
+     - wire (fF)
+     - limit (ns)
+   * - slow
+     - 0.065
+     - 9.7
+     - 0.070
+   * - typical
+     - 0.040
+     - 8.7
+     - 0.040
+   * - fast
+     - 0.025
+     - 7.6
+     - 0.025
+
+The limit is the ``max_transition`` of each input pin in the partition's Liberty views, and flat timing fails on any pin over it.
+
 Floorplan
 ---------
 

@@ -202,8 +202,9 @@ set tables [list python3 flow/liberty_tables.py --points $points/grid.txt --cloc
   {*}[expr {$corner eq "fast" ? "--earliest" : ""}]]
 exec {*}$tables --max-transition $limit --out $views/${level}_$corner.lib >@ stdout 2>@ stderr
 
-# The top's flow reads the fast view without the limit. repair_design judges
-# the least limit of all corners against what its buffers reach at the slow
+# The top's flow reads the fast view without the limit. Once a design-wide
+# limit is set as well, as in the global route step, repair_design judges the
+# least limit of all corners against what its buffers reach at the slow
 # corner, and stops on the fast limit (RSZ-0090: 0.025 ns, best achievable
 # 0.029 ns). The top holds the fast corner through the slow limit and its
 # repeaters, and flat timing reads the limit from the view.

@@ -37,7 +37,9 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 | partition ports against their revised budgets, flat timing | every bit, setup at slow and hold at fast | every bit in all four contexts within budget at both corners and in both modes; least margins +0.072 ns hold (u_corr3 `ld_bank[0]`, slow) and +0.646 ns setup; flat setup +0.088 ns at slow, hold +0.020 ns at fast; table `runs/r17_ports.rst` | `scripts/flat_timing.sh`, r17, fc6e6f5 (and again in the closing run) |
 | bank clock no later than its capture registers | every bank | 8 of 8, both corners and modes | `scripts/flat_timing.sh`, r17 |
 | strict antenna deck of the kit notes (own check) | ratio at most 220 | no gate over 220 in either final GDS; at the top 4 gate shapes between the kit's 200 and 220, none in the partition | `scripts/strict_antenna.sh`, closing run |
-| timing model against flat timing | reported | largest difference 2.897 ns (pessimistic, u_corr0 `rst_n`); optimistic by up to 0.596 ns in setup (u_corr1 `job_data[43]`, slow, input slew that single-valued constraints ignore) and 0.076 ns in hold (u_corr0 `ld_rsp_valid`, fast) | `scripts/model_timing.py`, r17, fc6e6f5 |
+| partition input pin slew against its limit (0.070 ns slow, 0.040 typical, 0.025 fast) | every input pin of every instance | r17: up to 1.549 ns at slow (u_corr1 `job_data[18]`), 540 of 544 pins over 0.10 ns (`runs/pin_slew_r17.rst`). The flow's repeaters held every pin within the slow limit at the rebuilt top's placement (worst 0.045 ns), but that top stopped at its first global route, so no routed figure exists | `scripts/flat_timing.sh`, r17; rebuild on 1429993 (`runs/slew_limit_models.rst`) |
+| partition timing model against flat timing | no port bit optimistic by more than 0.02 ns (setup at slow, hold at fast) | views of 97e1895 against r17: 201 figures over 0.02 ns, at most +0.042 ns (u_corr0 `scan_out[0]`, setup, slow); largest pessimism 3.277 ns (u_corr0 `rst_n`, test bypass). r17's handed-off views: up to 0.596 ns (u_corr1 `job_data[43]`) | `scripts/model_timing.py`, r17 (`runs/slew_limit_models.rst`) |
+| top timing model against the top's own timing | no port bit optimistic by more than 0.02 ns | at most +0.0003 ns at the driver's slew, 0.3 and 0.8 ns; `rst_n` 6.14 ns pessimistic | `scripts/top_model_check.py`, r17's database (`runs/top_model_r17.rst`) |
 | LEF abstract against GDS | pins, layers, obstructions | every check passes, at the block's origin and at its four placed instances in the top | `scripts/check_abstract.py`, r17 |
 | `make signoff` from a clean checkout | both levels SIGNOFF PASS, every own check passing | `make signoff: PASS`, 3,397 s | closing run, fc6e6f5 |
 | release run: `make signoff` on the release commit | both levels SIGNOFF PASS, every own check passing | `make signoff: PASS`, 2,902 s: partition SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks, lock and record among them), own checks pass | release 1.0.1, df239cf (`v1.0.1`) |
@@ -46,7 +48,7 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 
 ## Closed and open
 
-The design is signed off. Release 1.0.1 is commit df239cf, tagged `v1.0.1` (`runs/release_1.0.1.rst`). From a clean checkout beside the lock, `make signoff` ended `make signoff: PASS` in 2,902 s: both levels SIGNOFF PASS and every own check passing. `signoff run --release` then passed at both levels: the top with 31 checks, the partition with 30. The hand-off, `make handoff RUN=r17` on the same checkout, holds 43 files and comes from run r17.
+The design is signed off at release 1.0.1, and the work after it (below, under Open) is not yet rebuilt into a release. Release 1.0.1 is commit df239cf, tagged `v1.0.1` (`runs/release_1.0.1.rst`). From a clean checkout beside the lock, `make signoff` ended `make signoff: PASS` in 2,902 s: both levels SIGNOFF PASS and every own check passing. `signoff run --release` then passed at both levels: the top with 31 checks, the partition with 30. The hand-off, `make handoff RUN=r17` on the same checkout, holds 43 files and comes from run r17.
 
 Release 1.0.1 carries release 1.0's design and figures unchanged. Release 1.0 is commit 4e5b185, tagged `v1.0` (`runs/release_1.0.rst`). Its top ended SIGNOFF OPEN on its mutants (25 of 30), because sign-off's proof that sets aside one mutant ran out at its fixed 38 s CPU limit while all 15 cores were busy. Release 1.0.1 changes only two things: the top's sign-off in `make signoff` runs on 8 cores, and the pending row says why.
 
@@ -56,7 +58,7 @@ The commits after the release (a80ebc4, b545636, a528119, e9a29a8, and 63fdf3c a
 - the later stages reported their inputs unchanged;
 - the own checks printed the same lines.
 
-So the release's figures also stand for main. Each commit message says what was rerun. `make signoff` from a clean checkout of 457f497 beside the lock then ended `make signoff: PASS` in 3,287 s, with no stage rerun, both levels SIGNOFF PASS on the same figures and every own check passing (`runs/make_signoff_457f497.txt`).
+So the release's figures also stood for main up to 64821d8. The commits after that change the views and the top's flow (Open). Each commit message says what was rerun. `make signoff` from a clean checkout of 457f497 beside the lock then ended `make signoff: PASS` in 3,287 s, with no stage rerun, both levels SIGNOFF PASS on the same figures and every own check passing (`runs/make_signoff_457f497.txt`).
 
 Closed:
 
@@ -74,8 +76,10 @@ Closed:
 
 Open:
 
-- The timing model is optimistic at partition inputs with slow edges (above). The top's sign-off times the partitions by these models and flat timing covers the difference; a model with slew-dependent constraints would close it.
-- `signoff/pending` holds one row, a `tool:` row for the top's mutants. The sign-off rule that sets aside the peak search's corner-start mutant has a fixed 38 s CPU limit on its proof. The proof took 28 to 29 s on 8 cores and up to 34.6 s on 15, and ran out on 15 at release 1.0, so the count is 26 of 30 in some runs and 25 of 30 in others. Nothing failed under the row in release 1.0.1. The mutant changes no port in any mode (the row gives the argument), and the bench stands in.
+- Release 1.1 is not made. Since the release, the partition's views carry a slew limit on every input and transition tables with derated checks (97e1895), flat timing checks every partition input pin against the limit (7a8ddb8), the model check joins `make own-checks` at 0.02 ns (1429993), and the top's views are made the same way with their own check in `make handoff` (76f8924). The partition's databases were rebuilt byte for byte. The top was rebuilt from its floorplan with a pair of repeaters at every partition input, and its first global route overflowed (GRT-0116, 26,851). So main's flow does not yet build the top, and the release's figures above (r17, fc6e6f5 and df239cf) are the latest for the top. `runs/slew_limit_models.rst` gives the runs and what is left.
+- Against flat timing of r17, the new partition views are optimistic by more than 0.02 ns at 201 pin figures (at most 0.042 ns): the lumped clock pin capacitance reads the capture clock about 0.02 ns late, and at slow the nearest top register to flat timing's reference is 0.046 ns off it. `make own-checks` fails on r17 for that and for the slew limit.
+- The `crn_valid` input path and its 18 `rebuffer` cells were read, not mended (run record).
+- `signoff/pending` holds one row, a `tool:` row for the top's mutants. The sign-off rule that sets aside the peak search's corner-start mutant has a fixed 38 s CPU limit on its proof. The proof took 28 to 31 s on 8 cores and up to 34.6 s on 15, and ran out on 15 at release 1.0, so the count is 26 of 30 in some runs and 25 of 30 in others. The bench's new run `counter_age` catches control mutant 109 (17 of 20 in a mutants run with it). The other survivors change no port in any cycle (`runs/mutants_top_1.1.rst`), so no bench case can stand in for the set-aside.
 
 ## Use
 
@@ -83,8 +87,8 @@ The project needs the machine's `signoff` command (the sign-off tool), Yosys wit
 
 - `make ci` is the test command: the model check, the four-state reset simulation (`scripts/xcheck.sh`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement with `scripts/check_flow.tcl` and `scripts/check_floorplan.tcl`, and `signoff run --early` on the placed partition and the synthesized top.
 - `make synth|floorplan|pdn|place|cts|grt|route|eco|final LEVEL=sde_correlator` (or `LEVEL=priego_sde`) runs the flow stage by stage into `build/LEVEL`; a stage reruns when the content of its inputs changes. `make abstract LEVEL=sde_correlator` writes the partition's views into `build/sde_correlator/views`, each corner's Liberty in a session of its own.
-- `make signoff` builds both levels to GDS, runs `signoff` at both (the top on `TOP_SIGNOFF_CORES`, 8 by default, for the reason in `signoff/pending`) and then `make own-checks`: `check_flow.tcl` and `check_floorplan.tcl` on the final databases, the kit notes' stricter antenna deck on both final GDS (`scripts/strict_antenna.sh`), the reset simulation, the scan shift simulation of both levels (`scripts/scan_shift.py`) and flat timing across both levels (`scripts/flat_timing.sh`).
-- `make flat-timing RUN=NAME` times both levels flat into `build/flat` (`ports.csv` and `ports.rst` hold every partition port in all four contexts). `make handoff RUN=NAME` copies the views, SPEF, SDC, budget tables and flat timing reports of both levels into `build/handoff` with a manifest of checksums. `$PYTHON_EXE scripts/check_abstract.py` checks the partition's LEF abstract against its GDS.
+- `make signoff` builds both levels to GDS, runs `signoff` at both (the top on `TOP_SIGNOFF_CORES`, 8 by default, for the reason in `signoff/pending`) and then `make own-checks`: `check_flow.tcl` and `check_floorplan.tcl` on the final databases, the kit notes' stricter antenna deck on both final GDS (`scripts/strict_antenna.sh`), the reset simulation, the scan shift simulation of both levels (`scripts/scan_shift.py`) flat timing across both levels (`scripts/flat_timing.sh`, which also holds every partition input pin to the slew limit of the partition's views) and the partition's model against flat timing (`scripts/model_timing.py`, 0.02 ns).
+- `make flat-timing RUN=NAME` times both levels flat into `build/flat` (`ports.csv` and `ports.rst` hold every partition port in all four contexts). `make handoff RUN=NAME` copies the views, SPEF, SDC, budget tables and flat timing reports of both levels into `build/handoff` with a manifest of checksums, after `scripts/top_model_check.py` has held the top's own views against the top's timing. `$PYTHON_EXE scripts/check_abstract.py` checks the partition's LEF abstract against its GDS.
 - `scripts/path_excerpt.py FOLDER` writes the worst setup and hold paths per mode and corner of a sign-off run's folder (as in `runs/sde_correlator_signoff_paths.txt`). `make tcl LEVEL=... TCL=script.tcl` runs a script of one's own in the flow's environment, for diagnosis; it stamps nothing.
 - `scripts/test_checks.sh LEVEL FOLDER` plants the damage in `tests/cases/` into copies of a placed database and expects each check to fail. It takes about 35 minutes at the partition and is run outside CI. `scripts/xcheck.sh --selftest` and `scripts/scan_shift.py --selftest` do the same for the two simulations.
 
