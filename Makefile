@@ -99,7 +99,7 @@ blocks:
 	done
 
 floorplan: synth blocks
-	$(call run_stage,floorplan,flow/common.tcl flow/floorplan.tcl flow/$(LEVEL)_floorplan.tcl $(wildcard flow/$(LEVEL)_banks.tcl) \
+	$(call run_stage,floorplan,flow/common.tcl flow/floorplan.tcl flow/$(LEVEL)_floorplan.tcl $(wildcard flow/$(LEVEL)_banks.tcl) $(filter flow/block_views.tcl,$(LEGALIZE_FILES)) \
 	  $(BUILD)/1_synth.v $(SDC_FILES) $(KIT_FILES),FLOORPLAN_ DONT_USE,\
 	  $(OPENROAD) flow/floorplan.tcl)
 

@@ -22,6 +22,12 @@ FLOORPLAN_PIN_GAP := 100
 # Width kept free for them at the west edge; the rest of the gap is blocked.
 FLOORPLAN_PIN_ROOM := 120
 FLOORPLAN_COLUMN := 200
+# Repeaters before each partition input pin, the last at the pin. An
+# sg13g2_buf_16 holds the pin's slew limit (0.070 ns at slow, 0.025 ns at
+# fast) from an input of up to about 0.2 ns, and the sg13g2_buf_4 before it
+# gives it that from the slowest net that repair leaves. With the buf_16
+# alone, 275 of 544 pins stayed over the limit on run r17's placement.
+FLOORPLAN_BLOCK_INPUT_REPEATERS := sg13g2_buf_4 sg13g2_buf_16
 
 # POWER GRID
 PDN_PIN_LAYERS := TopMetal2
@@ -41,12 +47,6 @@ ROUTE_WIRE_CAP_SCALE := 1.3
 # PLACEMENT
 PLACE_DENSITY := 0.62
 PLACE_SCAN_PORTS := 16:clk 17:clk 18:clk 19:hclk
-# Repeaters before each partition input pin, the last at the pin. An
-# sg13g2_buf_16 holds the pin's slew limit (0.070 ns at slow, 0.025 ns at
-# fast) from an input of up to about 0.2 ns, and the sg13g2_buf_4 before it
-# gives it that from the slowest net that repair leaves. With the buf_16
-# alone, 275 of 544 pins stayed over the limit on run r17's placement.
-PLACE_BLOCK_INPUT_REPEATERS := sg13g2_buf_4 sg13g2_buf_16
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds clock nets too. Margins in ns.

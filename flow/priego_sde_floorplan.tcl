@@ -139,3 +139,11 @@ set north_pins [ports_matching {hclk hresetn hsel haddr* htrans* hwrite hsize* h
 place_edge_pins $west_pins left $pin_gap_bottom $pin_gap_top {Metal3 Metal5}
 place_edge_pins $east_pins right [expr {$south_y + $partition_height}] $north_y {Metal3 Metal5}
 place_edge_pins $north_pins top $column_left $west_x {Metal2 Metal4}
+
+# PARTITION INPUT REPEATERS
+# Set in before placement, so that the global placer spreads them with the
+# rest: set in after it and legalized where they stood, they crowded the west
+# end of the spine, where most partition pins lie, and the first global route
+# overflowed.
+source flow/block_views.tcl
+utl::info FLW 38 "[buffer_block_inputs $::env(FLOORPLAN_BLOCK_INPUT_REPEATERS) block_input] partition input pins given repeaters"

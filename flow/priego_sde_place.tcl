@@ -99,5 +99,3 @@ proc scan_order_key {inst} {
   return [list [expr {2 * $channel + $half}] [expr {$half ? $x : -$x}]]
 }
 
-# PARTITION INPUT REPEATERS
-utl::info FLW 38 "[buffer_block_inputs $::env(PLACE_BLOCK_INPUT_REPEATERS) block_input] partition input pins given repeaters"
