@@ -492,7 +492,7 @@ Both levels are SIGNOFF PASS in the closing run of ``make signoff`` (fc6e6f5) an
      - the handed-off views (r17) are optimistic at inputs with slow edges, by up to 0.596 ns in setup at slow and 0.076 ns in hold at fast. The views of commit 97e1895 have transition tables and derated checks; against flat timing of r17 they are optimistic by up to 0.042 ns in setup at slow at 201 pin figures (0.02 ns allowed), mostly from the lumped clock pin capacitance and, at ``scan_out``, from a reference register 0.046 ns off flat timing's. They are not yet in a hand-off, and the top has not been rebuilt on them
      - run record "Slew limit and table models"
    * - partition input slew
-     - r17's top drives the partition inputs with up to 1.549 ns at slow, against the limit of 0.070 ns. The flow's repeaters meet the slow limit at placement (worst 0.045 ns), but the first global route then overflowed (GRT-0116), so no top has been built with them
+     - r17's top drives the partition inputs with up to 1.549 ns at slow, against the limit of 0.070 ns. The flow's repeaters meet the slow limit at placement (worst 0.045 ns), but no top built with them has yet passed its global route stage
      - run record "Slew limit and table models"
    * - scan capture and test patterns
      - capture (``scan_en`` low, ``test_mode`` high) is not timed in any mode, and no test patterns or fault coverage exist

@@ -1,7 +1,7 @@
 Slew limit and table models
 ===========================
 
-The partition was closed with ``sg13g2_buf_4`` driving every input, but r17's top drives the partition pins with up to 1.549 ns at slow (``pin_slew_r17.rst``), and the partition's Liberty views had single-valued checks. We wrote the drive down as a slew limit, made the views into tables of transition, and gave the top's flow repeaters at the pins. The partition's views were rebuilt, and the partition's own databases came out byte for byte those of r16. The top was not rebuilt: its first global route with the repeaters overflowed.
+The partition was closed with ``sg13g2_buf_4`` driving every input, but r17's top drives the partition pins with up to 1.549 ns at slow (``pin_slew_r17.rst``), and the partition's Liberty views had single-valued checks. We wrote the drive down as a slew limit, made the views into tables of transition, and gave the top's flow repeaters at the pins. The partition's views were rebuilt, and the partition's own databases came out byte for byte those of r16. The top was built twice with the repeaters. The first build's first global route overflowed, and the second, r18, stopped in its global route stage.
 
 Slew limit
 ----------
@@ -46,7 +46,7 @@ The top's own views were made the same way on r17's database (``top_model_r17.rs
 Repeaters and the first global route
 ------------------------------------
 
-Each partition input but ``clk`` gets an ``sg13g2_buf_4`` and then an ``sg13g2_buf_16`` at the pin, just outside the partition's halo, after global placement. On r17's placement this brought 539 of 544 pins within the slow limit; a ``buf_16`` alone left 275 over it, and ``repair_design`` with the limits alone left 528. The top was then rebuilt from its floorplan (commit 97e1895 with the flow of 1429993). At its placement no partition pin was over the slow limit (worst 0.045 ns on placement estimates), and the clock tree passed, but the first global route ended with congestion::
+Each partition input but ``clk`` gets an ``sg13g2_buf_4`` and then an ``sg13g2_buf_16`` at the pin, just outside the partition's halo, at first after global placement. On r17's placement this brought 539 of 544 pins within the slow limit; a ``buf_16`` alone left 275 over it, and ``repair_design`` with the limits alone left 528. The top was then rebuilt from its floorplan (commit 97e1895 with the flow of 1429993). At its placement no partition pin was over the slow limit (worst 0.045 ns on placement estimates), and the clock tree passed, but the first global route ended with congestion::
 
   Metal2          275251        109930           39.94%             1 /  5 / 4414
   Metal3          343002        157437           45.90%             8 /  1 / 19237
@@ -77,17 +77,48 @@ Of 15,405 congested cells, 14,821 have no capacity at all (over the partitions a
    * - ``buf_4`` and ``buf_16``
      - yes
      - 0.15 / 0.15
-     - not converged when recorded
+     - still in its congestion rounds after 25 of 50
    * - ``buf_16``
      - yes
      - 0.15 / 0.15
-     - not converged when recorded
+     - still in its congestion rounds after 35 of 50
+   * - ``buf_4`` and ``buf_16``, set in at the floorplan
+     - (placed with the rest)
+     - 0.3 / 0.3
+     - 0 (10 s)
+   * - ``buf_16``, set in at the floorplan
+     - (placed with the rest)
+     - 0.3 / 0.3
+     - 0 (19 s)
 
-The routed demand rose from 307,307 to 389,186 with one ``buf_16`` a pin, far more than the repeaters' own nets (39 mm of Manhattan length from each repeater to its pin). The cause of the rest has not been found. The legalized wire length after the clock tree rose by 174 mm against 48 mm after placement, so the clock tree step's legalization and repairs are the next place to look.
+Set in after global placement, the repeaters raised the routed demand from 307,307 to 389,186 (one ``buf_16`` a pin), far more than their own nets (39 mm of Manhattan length from each repeater to its pin). The incremental placement moved the spine's own logic to make room: the nets of ``u_dispatch`` and ``u_load_xbar`` grew by about 90 mm of half-perimeter length after the clock tree. Set in at the end of the floorplan step instead, before global placement, the repeaters are placed with the rest, and the demand is 314,085 with the pair. The flow does that from f105387.
+
+Run r18
+-------
+
+The top was then built again from its floorplan (f105387, 8 threads), with the repeaters set in at the floorplan step. It was stopped in its global route stage.
+
+.. list-table:: Top flow figures, r18 against r17 (ns, the flow's own sessions)
+   :header-rows: 1
+
+   * - step
+     - r18
+     - r17
+   * - clock tree: setup, slow / hold, fast
+     - -0.018 / +0.017
+     - -0.533 / +0.030
+   * - first global route: overflow; setup / hold before repair
+     - none (usage 314,085); -0.597 / -0.196
+     - none
+   * - global route stage, after repair: setup / hold
+     - -10.686 / -0.261, 576 slew violations
+     - -0.248 / +0.025
+
+The worst path after repair crosses ``u_load_xbar/_2526_`` (``sg13g2_o21ai_1``), which drove 0.86 pF with a 12.75 ns edge. The legalization of the global route stage had set it 117 um south of its place after the clock tree, at the column's west edge (814, 941 um), while its two loads stand in the spine at (1,083, 1,085 um). Two scratch runs of the same stage did not end either. Without repeaters, on the same views, its repair left -1.046 ns, and the incremental global route after that repair had not ended after an hour. With one ``buf_16`` a pin, the repair left -1.857 ns, and the run was stopped in the same route. So the stage's repair and legalization on the new views do not converge, with or without the repeaters, and the cause has not been found. r17's global route stage ran on the old views. The flow has changed since in the tidy of f27fb06 (whose placement was rebuilt byte for byte) and in ``view_insertion``, which now reads the views' clock tree paths at a clock transition of 75 ps for the partitions' clock delays.
 
 What was not done
 -----------------
 
-- No top was built with the limit, so flat timing with the slew check, the model check and sign-off have not run on one. The committed flow's top stops at its first global route.
+- No top was routed with the limit, so flat timing with the slew check, the model check and sign-off have not run on one. r18 stopped in its global route stage, and its databases are not kept.
 - The ``crn_valid`` input path was read but not mended. In r17's flow sessions its capture registers in ``u_dispatch`` (``since_before``) led the flow's mean by only 0.11 ns, but at sign-off they were clocked 0.52 ns before the reference register that the input budget counts from, and a ``nand2b_2`` in the path drove 256 fF (0.91 ns).
 - Release 1.1 was not made.

@@ -37,7 +37,7 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 | partition ports against their revised budgets, flat timing | every bit, setup at slow and hold at fast | every bit in all four contexts within budget at both corners and in both modes; least margins +0.072 ns hold (u_corr3 `ld_bank[0]`, slow) and +0.646 ns setup; flat setup +0.088 ns at slow, hold +0.020 ns at fast; table `runs/r17_ports.rst` | `scripts/flat_timing.sh`, r17, fc6e6f5 (and again in the closing run) |
 | bank clock no later than its capture registers | every bank | 8 of 8, both corners and modes | `scripts/flat_timing.sh`, r17 |
 | strict antenna deck of the kit notes (own check) | ratio at most 220 | no gate over 220 in either final GDS; at the top 4 gate shapes between the kit's 200 and 220, none in the partition | `scripts/strict_antenna.sh`, closing run |
-| partition input pin slew against its limit (0.070 ns slow, 0.040 typical, 0.025 fast) | every input pin of every instance | r17: up to 1.549 ns at slow (u_corr1 `job_data[18]`), 540 of 544 pins over 0.10 ns (`runs/pin_slew_r17.rst`). The flow's repeaters held every pin within the slow limit at the rebuilt top's placement (worst 0.045 ns), but that top stopped at its first global route, so no routed figure exists | `scripts/flat_timing.sh`, r17; rebuild on 1429993 (`runs/slew_limit_models.rst`) |
+| partition input pin slew against its limit (0.070 ns slow, 0.040 typical, 0.025 fast) | every input pin of every instance | r17: up to 1.549 ns at slow (u_corr1 `job_data[18]`), 540 of 544 pins over 0.10 ns (`runs/pin_slew_r17.rst`). The flow's repeaters held every pin within the slow limit at a rebuilt top's placement (worst 0.045 ns), but no rebuilt top got past its global route stage, so no routed figure exists | `scripts/flat_timing.sh`, r17; rebuilds on 1429993 and f105387 (r18), `runs/slew_limit_models.rst` |
 | partition timing model against flat timing | no port bit optimistic by more than 0.02 ns (setup at slow, hold at fast) | views of 97e1895 against r17: 201 figures over 0.02 ns, at most +0.042 ns (u_corr0 `scan_out[0]`, setup, slow); largest pessimism 3.277 ns (u_corr0 `rst_n`, test bypass). r17's handed-off views: up to 0.596 ns (u_corr1 `job_data[43]`) | `scripts/model_timing.py`, r17 (`runs/slew_limit_models.rst`) |
 | top timing model against the top's own timing | no port bit optimistic by more than 0.02 ns | at most +0.0003 ns at the driver's slew, 0.3 and 0.8 ns; `rst_n` 6.14 ns pessimistic | `scripts/top_model_check.py`, r17's database (`runs/top_model_r17.rst`) |
 | LEF abstract against GDS | pins, layers, obstructions | every check passes, at the block's origin and at its four placed instances in the top | `scripts/check_abstract.py`, r17 |
@@ -76,7 +76,7 @@ Closed:
 
 Open:
 
-- Release 1.1 is not made. Since the release, the partition's views carry a slew limit on every input and transition tables with derated checks (97e1895), flat timing checks every partition input pin against the limit (7a8ddb8), the model check joins `make own-checks` at 0.02 ns (1429993), and the top's views are made the same way with their own check in `make handoff` (76f8924). The partition's databases were rebuilt byte for byte. The top was rebuilt from its floorplan with a pair of repeaters at every partition input, and its first global route overflowed (GRT-0116, 26,851). So main's flow does not yet build the top, and the release's figures above (r17, fc6e6f5 and df239cf) are the latest for the top. `runs/slew_limit_models.rst` gives the runs and what is left.
+- Release 1.1 is not made. Since the release, the partition's views carry a slew limit on every input and transition tables with derated checks (97e1895), flat timing checks every partition input pin against the limit (7a8ddb8), the model check joins `make own-checks` at 0.02 ns (1429993), and the top's views are made the same way with their own check in `make handoff` (76f8924). The partition's databases were rebuilt byte for byte. The top was rebuilt from its floorplan with a pair of repeaters at every partition input. Set in after global placement, they made the first global route overflow (GRT-0116, 26,851). Set in at the floorplan (f105387, run r18), the first global route is clean and the clock tree better than r17's (setup -0.018 ns), but the global route stage's repair and legalization then left -10.686 ns of setup, with a load crossbar gate legalized 117 um away from its place; scratch runs without repeaters on the new views did not converge there either. So main's flow does not yet build the top, and the release's figures above (r17, fc6e6f5 and df239cf) are the latest for the top. `runs/slew_limit_models.rst` gives the runs and what is left.
 - Against flat timing of r17, the new partition views are optimistic by more than 0.02 ns at 201 pin figures (at most 0.042 ns): the lumped clock pin capacitance reads the capture clock about 0.02 ns late, and at slow the nearest top register to flat timing's reference is 0.046 ns off it. `make own-checks` fails on r17 for that and for the slew limit.
 - The `crn_valid` input path and its 18 `rebuffer` cells were read, not mended (run record).
 - `signoff/pending` holds one row, a `tool:` row for the top's mutants. The sign-off rule that sets aside the peak search's corner-start mutant has a fixed 38 s CPU limit on its proof. The proof took 28 to 31 s on 8 cores and up to 34.6 s on 15, and ran out on 15 at release 1.0, so the count is 26 of 30 in some runs and 25 of 30 in others. The bench's new run `counter_age` catches control mutant 109 (17 of 20 in a mutants run with it). The other survivors change no port in any cycle (`runs/mutants_top_1.1.rst`), so no bench case can stand in for the set-aside.
