@@ -174,9 +174,7 @@ close $channel
 # for the top's repeater at the pin. The limit is the worst transition that
 # such a buffer gives at any input pin with a short wire of the top added to
 # the pin's own load, its own input taken at the limit as in a chain of like
-# repeaters. (With an ideal input edge the limit at fast was below what any
-# buffer of the kit reaches, and repair_design stopped on it: RSZ-0090.)
-# Rounded up to 5 ps.
+# repeaters. Rounded up to 5 ps.
 set wire_pf [expr {$::env(ABSTRACT_PIN_WIRE) * [est::wire_signal_capacitance [sta::find_scene $corner]] * 1e6}]
 set_load $wire_pf $inputs
 set worst 0.0
