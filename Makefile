@@ -147,7 +147,7 @@ final: eco
 # corner's clock-to-output.
 abstract: $(if $(filter 6_final,$(ABSTRACT_SOURCE)),final,place)
 	$(if $(ABSTRACT_SOURCE),,$(error $(LEVEL) is not a hardened block: no ABSTRACT_SOURCE))
-	$(call run_stage,abstract,flow/common.tcl flow/obstructions.tcl flow/abstract.tcl flow/liberty_tables.py $(BUILD)/$(ABSTRACT_SOURCE).odb $(wildcard $(BUILD)/6_final_*.spef) $(SDC_FILES) $(KIT_FILES),ABSTRACT_,\
+	$(call run_stage,abstract,flow/common.tcl flow/obstructions.tcl flow/timing_model.tcl flow/abstract.tcl flow/liberty_tables.py $(BUILD)/$(ABSTRACT_SOURCE).odb $(wildcard $(BUILD)/6_final_*.spef) $(SDC_FILES) $(KIT_FILES),ABSTRACT_,\
 	  for corner in slow typ fast; do CORNERS=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done)
 
 # A script of one's own in the flow's environment, for diagnosis:
@@ -296,5 +296,5 @@ handoff:
 # session for each corner as for a block.
 top-views: final
 	$(if $(ABSTRACT_SOURCE),$(error $(LEVEL) is a hardened block, whose views come from make abstract))
-	$(call run_stage,views,flow/common.tcl flow/obstructions.tcl flow/liberty_tables.py scripts/top_views.tcl $(BUILD)/6_final.odb $(wildcard $(BUILD)/6_final_*.spef) $(SDC_FILES) $(KIT_FILES),,\
+	$(call run_stage,views,flow/common.tcl flow/obstructions.tcl flow/timing_model.tcl flow/liberty_tables.py scripts/top_views.tcl $(BUILD)/6_final.odb $(wildcard $(BUILD)/6_final_*.spef) $(SDC_FILES) $(KIT_FILES),,\
 	  for corner in slow typ fast; do CORNERS=$$corner $(OPENROAD) scripts/top_views.tcl || exit 1; done)

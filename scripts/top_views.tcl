@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/obstructions.tcl
+source flow/timing_model.tcl
 
 set corner $::env(CORNERS)
 set views $build/views
@@ -249,32 +250,7 @@ foreach clock_slew $clock_slews {
   }
 }
 
-# The model's clock-to-output arcs are the latest. The fast view takes the
-# earliest instead, as the partition's does, so that hold outside is not read
-# optimistic by the top's own clock spread, taken without derates since the
-# arcs are derated where the view is read.
-foreach type {cell_delay net_delay} {
-  set_timing_derate -early 1.0 -$type
-  set_timing_derate -late 1.0 -$type
-}
-foreach clock_slew $clock_slews {
-  set_input_transition $clock_slew $clock_ports
-  set spreads {}
-  foreach port $outputs {
-    foreach edge {rise fall} {
-      set late [get_property [sta::find_pin [get_full_name $port]] arrival_max_$edge]
-      set early [get_property [sta::find_pin [get_full_name $port]] arrival_min_$edge]
-      if {[string is double -strict $late] && [string is double -strict $early] && abs($late) < 1e6 && abs($early) < 1e6} {
-        lappend spreads [format "%s spread %s %.5f" [get_full_name $port] $edge [expr {$early - $late}]]
-      }
-    }
-  }
-  foreach input_slew $input_slews {
-    set channel [open $points/${clock_slew}_$input_slew.checks a]
-    puts $channel [join $spreads \n]
-    close $channel
-  }
-}
+write_output_spreads $points $clock_ports $outputs $clock_slews $input_slews
 
 set channel [open $points/grid.txt w]
 puts $channel [join $grid \n]
