@@ -114,7 +114,7 @@ The top was then built again from its floorplan (f105387, 8 threads), with the r
      - -10.686 / -0.261, 576 slew violations
      - -0.248 / +0.025
 
-The congestion map at the end of the stage (``priego_sde_grt_congestion_r18.png``) is hottest where the column meets the spine and the middle gap. The worst path after repair crosses ``u_load_xbar/_2526_`` (``sg13g2_o21ai_1``), which drove 0.86 pF with a 12.75 ns edge. The legalization of the global route stage had set it 117 um south of its place after the clock tree, at the column's west edge (814, 941 um), while its two loads stand in the spine at (1,083, 1,085 um). Two scratch runs of the same stage did not end either. Without repeaters, on the same views, its repair left -1.046 ns, and the incremental global route after that repair had not ended after an hour. With one ``buf_16`` a pin, the repair left -1.857 ns, and the run was stopped in the same route. So the stage's repair and legalization on the new views do not converge, with or without the repeaters, and the cause has not been found. r17's global route stage ran on the old views. The flow has changed since in the tidy of f27fb06 (whose placement was rebuilt byte for byte) and in ``view_insertion``, which now reads the views' clock tree paths at a clock transition of 75 ps for the partitions' clock delays.
+The congestion map at the end of the stage (``priego_sde_grt_congestion_r18.png``) is hottest where the column meets the spine and the middle gap. The worst path after repair (``priego_sde_grt_paths_r18.txt``) crosses ``u_load_xbar/_2526_`` (``sg13g2_o21ai_1``), which drove 0.86 pF with a 12.75 ns edge. The legalization of the global route stage had set it 117 um south of its place after the clock tree, at the column's west edge (814, 941 um), while its two loads stand in the spine at (1,083, 1,085 um). Two scratch runs of the same stage did not end either. Without repeaters, on the same views, its repair left -1.046 ns, and the incremental global route after that repair had not ended after an hour. With one ``buf_16`` a pin, the repair left -1.857 ns, and the run was stopped in the same route. So the stage's repair and legalization on the new views do not converge, with or without the repeaters, and the cause has not been found. r17's global route stage ran on the old views. The flow has changed since in the tidy of f27fb06 (whose placement was rebuilt byte for byte) and in ``view_insertion``, which now reads the views' clock tree paths at a clock transition of 75 ps for the partitions' clock delays.
 
 What was not done
 -----------------
