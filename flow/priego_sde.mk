@@ -65,8 +65,14 @@ CTS_PORT_DELAY_STEP := 0.1
 # GLOBAL ROUTE
 # Capacity held back on each layer. The top's cells are sparse outside the
 # channels, and the column's vertical tracks are short, so less is held back
-# than in the partition.
-GRT_LAYER_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4 0.05 Metal5 0.05
+# than in the partition. The column's two vertical layers are full where it
+# meets the spine: after the first global route of r18's flow (y 900 to
+# 1,100 um) Metal2 read 93 to 96 % on average, with 0.3 held back, and
+# Metal4 90 to 94 %. Every net that the stage's repair touched there was
+# routed again round the partitions (4.6 mm of guides for 1.3 mm before),
+# and the stage ended at -3.5 to -10.7 ns. With 0.15 held back on Metal2 it
+# ended at -0.27 ns, in a scratch run of the same placement.
+GRT_LAYER_ADJUSTMENTS := Metal2 0.15 Metal3 0.3 Metal4 0.05 Metal5 0.05
 # Setup on global routes read 0.38 ns better than extracted in run r8, before
 # the wire capacitance scale above. Hold read 0.05 ns better there than
 # extracted at the fast corner (run r6), which the hold margin covers.
