@@ -78,7 +78,10 @@ if {!$no_spef && ![read_spef $top_spef]} {
 # timing's own reference register: flat timing takes the register nearest the
 # mean of both levels' registers, and the model session sees only the top's,
 # whose mean was up to 0.07 ns earlier (fast corner, run r17). Each clock's
-# reference here is the top register whose latency is nearest that one.
+# reference here is the top register whose latency is nearest that one, and
+# each port delay that counts from it is moved by what that register's
+# latency differs from flat timing's reference (0.046 ns at slow on r17): an
+# input's delay by the difference, an output's by its negative.
 set references [setting MODEL_REFERENCES build/flat/references.tsv]
 if {![file readable $references]} {
   fail "missing file $references, flat timing's reference registers"
@@ -104,13 +107,35 @@ proc model_reference {clock} {
     if {$best eq "" || abs($latency - $target) < $distance} {
       set best $pin
       set distance [expr {abs($latency - $target)}]
+      set offset [expr {$target - $latency}]
     }
   }
   if {$best eq ""} {
     fail "no top register of $clock"
   }
-  puts [format "model_timing %s: %s counts from %s, %.4f ns from flat timing's reference" $::corner $clock [get_full_name $best] [expr {$distance * 1e9}]]
+  dict set ::reference_offsets $clock $offset
+  puts [format "model_timing %s: %s counts from %s, %+.4f ns to flat timing's reference, by which its port delays move" \
+    $::corner $clock [get_full_name $best] [expr {$offset * 1e9}]]
   return [list -clock $clock -reference_pin $best]
+}
+set reference_offsets [dict create]
+
+# A port delay that counts from a reference register, moved by the offset of
+# its clock's reference: SIGN 1 for an input, -1 for an output.
+proc shift_port_delay {command sign args} {
+  set at [lsearch -exact $args -clock]
+  if {$at >= 0 && "-reference_pin" in $args} {
+    set clock [lindex $args $at+1]
+    if {![dict exists $::reference_offsets $clock]} {
+      fail "a port delay of $clock counts from a reference pin that the model check did not choose"
+    }
+    set value [lindex $args end-1]
+    if {![string is double -strict $value]} {
+      fail "the port delay '$value' in '$command $args' is no number"
+    }
+    lset args end-1 [expr {$value + $sign * [dict get $::reference_offsets $clock] * 1e9}]
+  }
+  $command {*}$args
 }
 set channel [open $top_sdc]
 set text [read $channel]
@@ -124,7 +149,15 @@ set channel [open $model_sdc w]
 puts -nonewline $channel $text
 close $channel
 source scripts/top_sdc.tcl
+rename ::set_input_delay ::model_set_input_delay
+rename ::set_output_delay ::model_set_output_delay
+proc ::set_input_delay {args} { shift_port_delay ::model_set_input_delay 1 {*}$args }
+proc ::set_output_delay {args} { shift_port_delay ::model_set_output_delay -1 {*}$args }
 read_top_sdc $model_sdc $no_top_tree
+rename ::set_input_delay {}
+rename ::set_output_delay {}
+rename ::model_set_input_delay ::set_input_delay
+rename ::model_set_output_delay ::set_output_delay
 
 # PIN SLACK
 set rows [list [join {context port direction corner check model_slack_ns} \t]]
