@@ -172,7 +172,38 @@ if {$step == 20} {
 }
 set limit [expr {ceil($worst / 0.005 - 1e-6) * 0.005}]
 utl::info FLW 35 [format "input slew limit at %s: %.3f ns, from %.3f ns with %.1f fF of wire" $corner $limit $worst [expr {$wire_pf * 1e3}]]
+# CLOCK PIN LOAD
+# write_timing_model gives the clock pin the block's whole clock net as one
+# lumped capacitance (146 fF at slow). Behind the net's resistance a driver
+# in the top sees less, so with the lump the top clocks the block late: the
+# model's capture of most inputs was 0.02 to 0.028 ns later than flat
+# timing's (r17). The registers' mean clock latency is taken with an ideal
+# edge at the pin and with ABSTRACT_CLOCK_DRIVER there, the cell that drives
+# each partition's clock pin in the top, its input at the same transition.
+# flow/liberty_tables.py gives the pin the load at which that driver and the
+# view's clock tree paths make up the difference.
+set driver_slew $::env(ABSTRACT_CLOCK_DRIVER_SLEW)
+proc mean_register_latency {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  if {[dict size $means] != 1} {
+    utl::error FLW 70 "no single mean clock latency of the block's registers: '$means'"
+  }
+  return [lindex [dict values $means] 0]
+}
+set_input_transition $driver_slew $clock_port
+set ideal [mean_register_latency]
+set_driving_cell -lib_cell $::env(ABSTRACT_CLOCK_DRIVER) -pin X \
+  -input_transition_rise $driver_slew -input_transition_fall $driver_slew $clock_port
+set driven [mean_register_latency]
+set driver_lib [lsearch -inline -glob $::env(LIBS_[string toupper $corner]) *sg13g2_stdcell_*]
+if {$driver_lib eq ""} {
+  utl::error FLW 71 "no standard cell library at $corner for $::env(ABSTRACT_CLOCK_DRIVER)"
+}
+utl::info FLW 72 [format "registers' mean clock latency at %s: %.4f ns with an ideal edge, %.4f ns behind %s" \
+  $corner [expr {$ideal * 1e9}] [expr {$driven * 1e9}] $::env(ABSTRACT_CLOCK_DRIVER)]
+
 set tables [list python3 flow/liberty_tables.py --points $points/grid.txt --clocks clk \
+  --clock-load clk [format %.5f [expr {($driven - $ideal) * 1e9}]] $driver_lib $::env(ABSTRACT_CLOCK_DRIVER) $driver_slew \
   {*}[expr {$corner eq "fast" ? "--earliest" : ""}]]
 exec {*}$tables --max-transition $limit --out $views/${level}_$corner.lib >@ stdout 2>@ stderr
 

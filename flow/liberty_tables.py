@@ -4,6 +4,7 @@ Liberty view whose arcs are tables of those transitions.
 
 Usage: flow/liberty_tables.py --points POINTS_TSV --clocks NAMES --out FILE
            [--max-transition NS] [--earliest]
+           [--clock-load PIN DELAY_NS LIBERTY CELL SLEW_NS]
 
 POINTS_TSV has one line a point: clock transition, data transition (ns), the
 model's file, as write_timing_model wrote it with those transitions set on
@@ -14,6 +15,13 @@ checked against more than one clock, the clock. The checks
 replace the model's own values, which leave out the derates. Lines of the
 kind 'spread' give an output's earliest less its latest clock-to-output
 delay; with --earliest the delay arcs are moved by it.
+
+--clock-load gives the clock pin PIN the capacitance at which the driver
+CELL of LIBERTY, its input at SLEW_NS, makes the block's registers DELAY_NS
+later than an ideal edge of SLEW_NS at the pin does, counting the driver's
+delay beyond its unloaded delay, as a driving cell counts it, and the view's
+clock tree path at the driver's transition. The block measures DELAY_NS with
+its own clock net behind that driving cell.
 """
 import argparse
 import re
@@ -162,6 +170,81 @@ def write(group, lines, depth):
     lines.append(f"{pad}}}")
 
 
+def interpolate(axis, values, at):
+    """Linear in one axis, extended from the end segments."""
+    low = 0
+    while low < len(axis) - 2 and axis[low + 1] < at:
+        low += 1
+    first, second = axis[low], axis[low + 1]
+    return values[low] + (values[low + 1] - values[low]) * (at - first) / (second - first)
+
+
+def driver_tables(path, cell_name):
+    """The rise delay and rise transition of CELL's one output as functions
+    of its input transition and load (ns, pF)."""
+    library = parse(path)
+    templates = {group.args[0]: group for group in library.groups("lu_table_template")}
+    cells = [cell for cell in library.groups("cell") if cell.args[0].strip('"') == cell_name]
+    if len(cells) != 1:
+        fail(f"{path}: no one cell {cell_name}")
+    outputs = [pin for pin in pins(cells[0]) if (pin.attribute("direction") or "").strip('"') == "output"]
+    if len(outputs) != 1 or len(outputs[0].groups("timing")) != 1:
+        fail(f"{path}: {cell_name} has not one output with one arc")
+    found = {}
+    for kind in ("cell_rise", "rise_transition"):
+        tables = outputs[0].groups("timing")[0].groups(kind)
+        if len(tables) != 1 or tables[0].args[0] not in templates:
+            fail(f"{path}: {cell_name} has not one {kind} table with a template")
+        template = templates[tables[0].args[0]]
+        names = (template.attribute("variable_1"), template.attribute("variable_2"))
+        if names != ("input_net_transition", "total_output_net_capacitance"):
+            fail(f"{path}: {cell_name} {kind} is indexed by {names}")
+        index_1 = index_of(tables[0], "index_1") or index_of(template, "index_1")
+        index_2 = index_of(tables[0], "index_2") or index_of(template, "index_2")
+        rows = numbers(tables[0], path)
+        found[kind] = (index_1, index_2, rows)
+
+    def look_up(kind, slew, load):
+        index_1, index_2, rows = found[kind]
+        return interpolate(index_1, [interpolate(index_2, row, load) for row in rows], slew)
+    return look_up
+
+
+def clock_pin_load(pin, clock_load, path):
+    """The load in pF of the clock pin for --clock-load, and its lumped load."""
+    name, delay, liberty, cell, slew = clock_load
+    delay, slew = float(delay), float(slew)
+    look_up = driver_tables(liberty, cell)
+    lumped = float(pin.attribute("capacitance"))
+    paths = []
+    for timing in pin.groups("timing"):
+        if timing.attribute("timing_type") in ("min_clock_tree_path", "max_clock_tree_path"):
+            table = timing.groups("cell_rise")
+            if len(table) != 1:
+                fail(f"{path}: {name} has a clock tree path without one cell_rise table")
+            paths.append((index_of(table[0], "index_1"), numbers(table[0], path)[0]))
+    if len(paths) != 2:
+        fail(f"{path}: {name} has not a min and a max clock tree path")
+
+    def tree(transition):
+        return sum(interpolate(axis, values, transition) for axis, values in paths) / 2
+
+    # A driving cell adds its delay at the load less its delay unloaded, so
+    # the measured figure leaves the unloaded delay out, and so does this.
+    def lateness(load):
+        return look_up("cell_rise", slew, load) - look_up("cell_rise", slew, 0.0) + \
+            tree(look_up("rise_transition", slew, load)) - tree(slew)
+
+    low, high = 0.0, 2 * lumped
+    if not lateness(low) <= delay <= lateness(high):
+        fail(f"{name}: no load up to {high:.4f} pF gives the measured {delay:.4f} ns behind {cell} "
+             f"({lateness(low):.4f} to {lateness(high):.4f} ns)")
+    for _ in range(60):
+        middle = (low + high) / 2
+        low, high = (middle, high) if lateness(middle) < delay else (low, middle)
+    return (low + high) / 2, lumped
+
+
 def main():
     parser = argparse.ArgumentParser(usage=__doc__.split("\n\n")[1])
     parser.add_argument("--points", required=True)
@@ -169,6 +252,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--max-transition", type=float)
     parser.add_argument("--earliest", action="store_true")
+    parser.add_argument("--clock-load", nargs=5, metavar=("PIN", "DELAY_NS", "LIBERTY", "CELL", "SLEW_NS"))
     arguments = parser.parse_args()
     clocks = arguments.clocks.split(",")
 
@@ -265,6 +349,14 @@ def main():
                 if template[4] is not None:
                     table.items.append(("index_2", [text_list(template[4])], "complex"))
                 table.items.append(("values", [text_list(row) for row in rows], "complex"))
+
+        # CLOCK PIN LOAD
+        if arguments.clock_load is not None and name == arguments.clock_load[0]:
+            load, lumped = clock_pin_load(pin, arguments.clock_load, arguments.points)
+            at = next(i for i, item in enumerate(pin.items) if isinstance(item, tuple) and item[0] == "capacitance")
+            pin.items[at] = ("capacitance", f"{load:.4f}", "simple")
+            print(f"liberty_tables: {name} capacitance {load * 1e3:.1f} fF in place of the lumped {lumped * 1e3:.1f} fF, "
+                  f"for {float(arguments.clock_load[1]):.4f} ns behind {arguments.clock_load[3]}")
 
         # SLEW LIMIT
         if arguments.max_transition is not None and pin.attribute("direction") == "input" and name not in clocks:

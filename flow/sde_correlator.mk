@@ -73,3 +73,7 @@ ABSTRACT_CLOCK_SLEWS := 0.01 0.03 0.05 0.075 0.1 0.15 0.2 0.3 0.5
 ABSTRACT_INPUT_SLEWS := 0.01 0.03 0.05 0.075 0.1 0.15 0.2 0.3 0.5 0.8 1.2 1.6
 # Length in um of the top's wire from the buffer at a pin, in the slew limit.
 ABSTRACT_PIN_WIRE := 50
+# The cell that drives each partition's clock pin in the top, and its input
+# transition in ns, for the clock pin's load in the views.
+ABSTRACT_CLOCK_DRIVER := sg13g2_buf_16
+ABSTRACT_CLOCK_DRIVER_SLEW := 0.075
