@@ -41,11 +41,13 @@ proc view_insertion {master corner} {
 # number of pins given repeaters.
 proc buffer_block_inputs {cells prefix} {
   set block [ord::get_db_block]
+  set offset [ord::microns_to_dbu [expr {$::env(FLOORPLAN_HALO) + 2}]]
   set added 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $::env(BLOCKS)} {
       continue
     }
+    set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
@@ -62,8 +64,11 @@ proc buffer_block_inputs {cells prefix} {
         }
       }
 
+      # The pins lie on the block's edge toward the spine.
+      lassign [$iterm getAvgXY] found x y
+      set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       # Each buffer goes between the pin and the one before it.
-      set location [lmap value [block_input_location $iterm 0] {ord::dbu_to_microns $value}]
       set stage 0
       foreach cell $cells {
         insert_buffer -load_pins [list $pin] -buffer_cell $cell -location $location \
@@ -74,58 +79,4 @@ proc buffer_block_inputs {cells prefix} {
     }
   }
   return $added
-}
-
-# The place in dbu in front of a block's input pin ITERM, just outside the
-# block's halo, and ROWS rows further out. The pins lie on the block's edge
-# toward the spine.
-proc block_input_location {iterm rows} {
-  set box [[$iterm getInst] getBBox]
-  set offset [ord::microns_to_dbu [expr {$::env(FLOORPLAN_HALO) + 2}]]
-  set offset [expr {$offset + $rows * [[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]}]
-  lassign [$iterm getAvgXY] found x y
-  set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
-  return [list $x $y]
-}
-
-# The global placer places the repeaters with the rest, and a chain of
-# buffers costs it the same wire wherever it stands between its driver and
-# its pin: in run r19 it left 97 of the 544 pins' repeaters so far out that
-# repair buffered the wire to the pin with an sg13g2_buf_2, and those pins
-# read up to 0.21 ns at slow against the limit of 0.070 ns. After global
-# placement each pin's repeaters (named PREFIX_N_STAGE) go back in front of
-# it, the last stage at the pin and each earlier one a row further out, for
-# legalization to settle. Returns the number of repeaters moved.
-proc block_input_repeaters_to_pins {prefix} {
-  set block [ord::get_db_block]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![regexp "^${prefix}_\\d+_\\d+\$" [$inst getName]]} {
-      continue
-    }
-    # Follow the chain to the block's pin, counting the stages to it.
-    set rows 0
-    set current $inst
-    set pin ""
-    while {$pin eq ""} {
-      set output [lsearch -inline -glob [lmap iterm [$current getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] *]
-      set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] != 1} {
-        utl::error FLW 73 "[$inst getName] drives [llength $loads] pins, not one repeater or block pin"
-      }
-      set load [lindex $loads 0]
-      if {[[[$load getInst] getMaster] isBlock]} {
-        set pin $load
-      } elseif {[regexp "^${prefix}_\\d+_\\d+\$" [[$load getInst] getName]]} {
-        set current [$load getInst]
-        incr rows
-      } else {
-        utl::error FLW 74 "[$inst getName] drives [[$load getInst] getName], not a repeater or a block pin"
-      }
-    }
-    lassign [block_input_location $pin $rows] x y
-    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
-    incr moved
-  }
-  return $moved
 }

@@ -1,9 +1,5 @@
 source flow/priego_sde_legalize.tcl
 
-# PARTITION INPUT REPEATERS
-# Back in front of their pins after global placement (flow/block_views.tcl).
-utl::info FLW 75 "[block_input_repeaters_to_pins block_input] partition input repeaters set back in front of their pins"
-
 # BAND BUFFER CELLS
 # The channels inside the pairs belong to the band buffer. Each cell that
 # serves one bank pin is set beside it: the tie cells of its test and mask
