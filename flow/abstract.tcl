@@ -181,29 +181,34 @@ utl::info FLW 35 [format "input slew limit at %s: %.3f ns, from %.3f ns with %.1
 # edge at the pin and with ABSTRACT_CLOCK_DRIVER there, the cell that drives
 # each partition's clock pin in the top, its input at the same transition.
 # flow/liberty_tables.py gives the pin the load at which that driver and the
-# view's clock tree paths make up the difference.
-set driver_slew $::env(ABSTRACT_CLOCK_DRIVER_SLEW)
-proc mean_register_latency {} {
-  lassign [::clock_arrival::measure clk] name pins means
-  if {[dict size $means] != 1} {
-    utl::error FLW 70 "no single mean clock latency of the block's registers: '$means'"
+# view's clock tree paths make up the difference. Views of a block without
+# its clock tree (the early runs' placed partition) keep the lump.
+set clock_load {}
+if {$routed} {
+  set driver_slew $::env(ABSTRACT_CLOCK_DRIVER_SLEW)
+  proc mean_register_latency {} {
+    lassign [::clock_arrival::measure clk] name pins means
+    if {[dict size $means] != 1} {
+      utl::error FLW 70 "no single mean clock latency of the block's registers: '$means'"
+    }
+    return [lindex [dict values $means] 0]
   }
-  return [lindex [dict values $means] 0]
+  set_input_transition $driver_slew $clock_port
+  set ideal [mean_register_latency]
+  set_driving_cell -lib_cell $::env(ABSTRACT_CLOCK_DRIVER) -pin X \
+    -input_transition_rise $driver_slew -input_transition_fall $driver_slew $clock_port
+  set driven [mean_register_latency]
+  set driver_lib [lsearch -inline -glob $::env(LIBS_[string toupper $corner]) *sg13g2_stdcell_*]
+  if {$driver_lib eq ""} {
+    utl::error FLW 71 "no standard cell library at $corner for $::env(ABSTRACT_CLOCK_DRIVER)"
+  }
+  utl::info FLW 72 [format "registers' mean clock latency at %s: %.4f ns with an ideal edge, %.4f ns behind %s" \
+    $corner [expr {$ideal * 1e9}] [expr {$driven * 1e9}] $::env(ABSTRACT_CLOCK_DRIVER)]
+  set clock_load [list --clock-load clk [format %.5f [expr {($driven - $ideal) * 1e9}]] $driver_lib \
+    $::env(ABSTRACT_CLOCK_DRIVER) $driver_slew]
 }
-set_input_transition $driver_slew $clock_port
-set ideal [mean_register_latency]
-set_driving_cell -lib_cell $::env(ABSTRACT_CLOCK_DRIVER) -pin X \
-  -input_transition_rise $driver_slew -input_transition_fall $driver_slew $clock_port
-set driven [mean_register_latency]
-set driver_lib [lsearch -inline -glob $::env(LIBS_[string toupper $corner]) *sg13g2_stdcell_*]
-if {$driver_lib eq ""} {
-  utl::error FLW 71 "no standard cell library at $corner for $::env(ABSTRACT_CLOCK_DRIVER)"
-}
-utl::info FLW 72 [format "registers' mean clock latency at %s: %.4f ns with an ideal edge, %.4f ns behind %s" \
-  $corner [expr {$ideal * 1e9}] [expr {$driven * 1e9}] $::env(ABSTRACT_CLOCK_DRIVER)]
 
-set tables [list python3 flow/liberty_tables.py --points $points/grid.txt --clocks clk \
-  --clock-load clk [format %.5f [expr {($driven - $ideal) * 1e9}]] $driver_lib $::env(ABSTRACT_CLOCK_DRIVER) $driver_slew \
+set tables [list python3 flow/liberty_tables.py --points $points/grid.txt --clocks clk {*}$clock_load \
   {*}[expr {$corner eq "fast" ? "--earliest" : ""}]]
 exec {*}$tables --max-transition $limit --out $views/${level}_$corner.lib >@ stdout 2>@ stderr
 
