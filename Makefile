@@ -130,11 +130,16 @@ route: grt
 
 # Sizing and buffering on the extracted routed database where it misses
 # timing, and the touched nets routed again; then a second round that repairs
-# hold alone on the new routes, extracted again.
+# hold alone on the new routes, extracted again. The ECO reads the blocks'
+# fast views with their slew limits, where the other stages read copies
+# without (RSZ-0090): it runs no repair_design on extracted values, and it
+# gives every block input that extraction finds over a limit, the fast one
+# too, a buffer at the pin.
+LIBS_FAST_VIEWS := $(subst /views/flow/,/views/,$(LIBS_FAST))
 eco: route
 	$(call run_stage,eco,flow/common.tcl flow/extract.tcl flow/eco.tcl flow/block_views.tcl scripts/sdc_budgets.tcl $(BUILD)/5_route.odb $(SDC_FILES) \
-	  $(foreach block,$(BLOCKS),constraints/$(block)/func.sdc) $(KIT_FILES),ECO_ ROUTE_ DRT_ GRT_LAYER,\
-	  ( export ECO_FROM=5_route ECO_TO=5_eco_1 ECO_ROUND=1 && $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl && \
+	  $(foreach block,$(BLOCKS),constraints/$(block)/func.sdc) $(KIT_FILES) $(LIBS_FAST_VIEWS),ECO_ ROUTE_ DRT_ GRT_LAYER,\
+	  ( export LIBS_FAST="$(LIBS_FAST_VIEWS)" ECO_FROM=5_route ECO_TO=5_eco_1 ECO_ROUND=1 && $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl && \
 	  export ECO_FROM=5_eco_1 ECO_TO=5_eco ECO_ROUND=2 && $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl ))
 
 final: eco
