@@ -30,6 +30,42 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 tee -file $reports/grt_congestion.txt -quiet \
   [list global_route -congestion_report_file $reports/grt_congestion.rpt -verbose]
 
+# LEGALIZATION AFTER REPAIR
+# Only the cells that repair added or resized move: every other placed cell
+# is locked while the level's legalization runs. Legalizing all cells after
+# repair moved 600 to 1,400 of them by more than 10 um and up to 115 um; each
+# moved cell's nets were routed again, and where the column meets the spine
+# the incremental global route sent them round the partitions (runs r18 to
+# r20: -0.8 to -10.7 ns at the end of the stage). With the other cells locked,
+# a scratch copy of r20's stage ended at -0.009 / +0.011 ns. A level turns
+# this on with GRT_LEGALIZE_REPAIRED = 1; the partition legalizes all cells.
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+proc legalize_repaired {masters} {
+  if {![info exists ::env(GRT_LEGALIZE_REPAIRED)] || !$::env(GRT_LEGALIZE_REPAIRED)} {
+    legalize
+    return
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  legalize
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # REPAIR ON GLOBAL ROUTES
 # Slew and load first, then setup at the slow corner and hold at the fast
 # one. Each round is legalized and its nets routed again incrementally. The
@@ -39,17 +75,19 @@ estimate_parasitics -global_routing
 set_max_transition $::env(GRT_MAX_SLEW) [current_design]
 tee -file $reports/grt_before_repair.txt -quiet {report_worst_slack -max -digits 3}
 tee -file $reports/grt_before_repair.txt -append -quiet {report_worst_slack -min -digits 3}
+set masters [cell_masters]
 buffer_macro_outputs $::env(GRT_MACRO_OUTPUT_CAP) sg13g2_buf_4
 repair_design
 global_route -start_incremental
-legalize
+legalize_repaired $masters
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
+set masters [cell_masters]
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 global_route -start_incremental
-legalize
+legalize_repaired $masters
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
 
 # ANTENNAS

@@ -73,6 +73,9 @@ CTS_PORT_DELAY_STEP := 0.1
 # and the stage ended at -3.5 to -10.7 ns. With 0.15 held back on Metal2 it
 # ended at -0.27 ns, in a scratch run of the same placement.
 GRT_LAYER_ADJUSTMENTS := Metal2 0.15 Metal3 0.3 Metal4 0.05 Metal5 0.05
+# After each repair only the cells that it added or resized are legalized
+# (flow/grt.tcl).
+GRT_LEGALIZE_REPAIRED := 1
 # Setup on global routes read 0.38 ns better than extracted in run r8, before
 # the wire capacitance scale above. Hold read 0.05 ns better there than
 # extracted at the fast corner (run r6), which the hold margin covers.
