@@ -343,17 +343,17 @@ The partition's Liberty views are made from the routed partition and its extract
 
 - Setup and hold of every input, rise and fall, are tables of the clock pin's and the input's transition. ``rst_n`` reaches the registers' clears, and its recovery and removal checks are folded into its setup and hold.
 - Clock to output is a table of the clock pin's transition and the output load. The slow and typical views give the latest arrival, the fast view the earliest, so that hold at the fast corner is not read optimistic. Setup at fast and hold at slow are therefore read from the other extreme, by the spread of a port's own launch registers, which was under 0.5 ps on every output.
-- ``clk`` carries the partition's clock tree paths (its insertion delay) as tables of its transition, and its whole internal clock net as a lumped pin capacitance (146 fF).
+- ``clk`` carries the partition's clock tree paths (its insertion delay) as tables of its transition. Its pin capacitance is the load at which an ``sg13g2_buf_16``, the cell that drives every partition clock pin in the top, gives the partition's registers the clock that they get behind the same buffer with the partition's own clock net and its resistance: 90.0 fF at slow, 69.0 fF at typical and 52.7 fF at fast, where the net's whole capacitance is 146.2, 136.3 and 126.8 fF. The abstract stage measures the registers' mean clock latency with an ideal edge and behind that buffer, and the load comes from the buffer's own tables and the view's clock tree paths. The top's clock tree therefore sees the lighter load, which a driver behind the net's resistance sees too.
 - Every input but ``clk`` carries the slew limit as ``max_transition``.
 
-The views are written with ``scan_en`` and ``test_mode`` free, so they serve both modes. In function mode that makes ``rst_n`` pessimistic by about 3.3 ns, since the test-mode bypass carries it straight to every clear. The lumped clock pin capacitance makes the top's driver of ``clk`` slower than it is with the net's resistance, which reads the partition's capture clock about 0.02 ns late at slow.
+The views are written with ``scan_en`` and ``test_mode`` free, so they serve both modes. In function mode that makes ``rst_n`` pessimistic by about 3.3 ns, since the test-mode bypass carries it straight to every clear. Until commit a7dee85 the views gave ``clk`` the net's whole capacitance as a lump, which made the top's driver slower than it is with the net's resistance and read the partition's capture clock about 0.02 ns late at slow (run r17).
 
-The top's flow reads the fast view without its slew limit. Once a design-wide limit is set too, as in the flow's global route step, ``repair_design`` judges the least limit of all corners against what its buffers reach at the slow corner, and stops on the fast one (RSZ-0090). The top holds the fast corner through its repeaters, and flat timing checks every corner's limit.
+The top's flow reads the fast view without its slew limit up to detailed routing. Once a design-wide limit is set too, as in the flow's global route step, ``repair_design`` judges the least limit of all corners against what its buffers reach at the slow corner, and stops on the fast one (RSZ-0090). The ECO, which runs no ``repair_design`` on extracted values, reads the fast view with its limit, and flat timing checks every corner's limit.
 
 Partition input slew
 ~~~~~~~~~~~~~~~~~~~~
 
-Whatever drives a partition input must keep its transition at the pin within the limit of the partition's views: 0.070 ns at slow, 0.040 ns at typical and 0.025 ns at fast, with every input but ``clk`` in every instance. The limit is the drive that the partition was closed to, an ``sg13g2_buf_4`` at the pin with 50 um of wire (derivation in the plan, section Timing and power budgets). The partition's tables reach 1.6 ns, so a slower edge is timed correctly, but the partition is then used outside the drive it was signed off with. The top's flow now gives every partition input its own pair of repeaters, an ``sg13g2_buf_4`` and an ``sg13g2_buf_16`` at the pin, set in the spine. The handed-off top (r17) predates them, and its pins reach 1.549 ns at slow (run records, ``pin_slew_r17.rst``). Each output drives the top's first buffer and its wire, which in r17 came to 6.0 to 42.9 fF against the 5 fF that the partition was closed with. The clock-to-output tables are indexed by load up to 300 fF, so that load is timed from the partition's own output buffer.
+Whatever drives a partition input must keep its transition at the pin within the limit of the partition's views: 0.070 ns at slow, 0.040 ns at typical and 0.025 ns at fast, with every input but ``clk`` in every instance. The limit is the drive that the partition was closed to, an ``sg13g2_buf_4`` at the pin with 50 um of wire (derivation in the plan, section Timing and power budgets). The partition's tables reach 1.6 ns, so a slower edge is timed correctly, but the partition is then used outside the drive it was signed off with. The top's flow now gives every partition input its own pair of repeaters, an ``sg13g2_buf_4`` and an ``sg13g2_buf_16``, set in at the floorplan and placed in the spine with the rest, and its ECO puts a further ``sg13g2_buf_16`` at every pin that extraction finds over the slow or the fast limit. The handed-off top (r17) predates them, and its pins reach 1.549 ns at slow (run records, ``pin_slew_r17.rst``). Each output drives the top's first buffer and its wire, which in r17 came to 6.0 to 42.9 fF against the 5 fF that the partition was closed with. The clock-to-output tables are indexed by load up to 300 fF, so that load is timed from the partition's own output buffer.
 
 Port constraints
 ----------------

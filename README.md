@@ -37,8 +37,8 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 | partition ports against their revised budgets, flat timing | every bit, setup at slow and hold at fast | every bit in all four contexts within budget at both corners and in both modes; least margins +0.072 ns hold (u_corr3 `ld_bank[0]`, slow) and +0.646 ns setup; flat setup +0.088 ns at slow, hold +0.020 ns at fast; table `runs/r17_ports.rst` | `scripts/flat_timing.sh`, r17, fc6e6f5 (and again in the closing run) |
 | bank clock no later than its capture registers | every bank | 8 of 8, both corners and modes | `scripts/flat_timing.sh`, r17 |
 | strict antenna deck of the kit notes (own check) | ratio at most 220 | no gate over 220 in either final GDS; at the top 4 gate shapes between the kit's 200 and 220, none in the partition | `scripts/strict_antenna.sh`, closing run |
-| partition input pin slew against its limit (0.070 ns slow, 0.040 typical, 0.025 fast) | every input pin of every instance | r17: up to 1.549 ns at slow (u_corr1 `job_data[18]`), 540 of 544 pins over 0.10 ns (`runs/pin_slew_r17.rst`). The flow's repeaters held every pin within the slow limit at a rebuilt top's placement (worst 0.045 ns), but no rebuilt top got past its global route stage, so no routed figure exists | `scripts/flat_timing.sh`, r17; rebuilds on 1429993 and f105387 (r18), `runs/slew_limit_models.rst` |
-| partition timing model against flat timing | no port bit optimistic by more than 0.02 ns (setup at slow, hold at fast) | views of 97e1895 against r17: 201 figures over 0.02 ns, at most +0.042 ns (u_corr0 `scan_out[0]`, setup, slow); largest pessimism 3.277 ns (u_corr0 `rst_n`, test bypass). r17's handed-off views: up to 0.596 ns (u_corr1 `job_data[43]`) | `scripts/model_timing.py`, r17 (`runs/slew_limit_models.rst`) |
+| partition input pin slew against its limit (0.070 ns slow, 0.040 typical, 0.025 fast) | every input pin of every instance | r21: 4 pins over the slow limit (worst u_corr2 `ld_rsp_data[21]`, 0.083 ns) and 11 over the fast limit (0.046 ns), all u_corr2 `ld_rsp_data`; median 0.032 ns at slow, 0.014 ns at fast. r17: up to 1.549 ns at slow, 540 of 544 pins over 0.10 ns (`runs/pin_slew_r17.rst`) | `scripts/flat_timing.sh`, r21 (3d87fb3, `runs/r19_top.rst`); r17 |
+| partition timing model against flat timing | no port bit optimistic by more than 0.02 ns (setup at slow, hold at fast) | r21 with the views of a7dee85: u_corr0 to u_corr2 within 0.012 ns; u_corr3 optimistic at 145 figures, at most +0.024 ns (`job_data[46]`, hold, fast), a listed miss; largest pessimism 3.306 ns (u_corr3 `rst_n`, test bypass). r17 with the views of 97e1895: at most +0.042 ns; r17's handed-off views: up to 0.596 ns | `scripts/model_timing.py`, r21 (`runs/r19_top.rst`); r17 (`runs/slew_limit_models.rst`) |
 | top timing model against the top's own timing | no port bit optimistic by more than 0.02 ns | at most +0.0003 ns at the driver's slew, 0.3 and 0.8 ns; `rst_n` 6.14 ns pessimistic | `scripts/top_model_check.py`, r17's database (`runs/top_model_r17.rst`) |
 | LEF abstract against GDS | pins, layers, obstructions | every check passes, at the block's origin and at its four placed instances in the top | `scripts/check_abstract.py`, r17 |
 | `make signoff` from a clean checkout | both levels SIGNOFF PASS, every own check passing | `make signoff: PASS`, 3,397 s | closing run, fc6e6f5 |
@@ -76,10 +76,16 @@ Closed:
 
 Open:
 
-- Release 1.1 is not made. Since the release, the partition's views carry a slew limit on every input and transition tables with derated checks (97e1895), flat timing checks every partition input pin against the limit (7a8ddb8), the model check joins `make own-checks` at 0.02 ns (1429993), and the top's views are made the same way with their own check in `make handoff` (76f8924). The partition's databases were rebuilt byte for byte. The top was rebuilt from its floorplan with a pair of repeaters at every partition input. Set in after global placement, they made the first global route overflow (GRT-0116, 26,851). Set in at the floorplan (f105387, run r18), the first global route is clean and the clock tree better than r17's (setup -0.018 ns), but the global route stage's repair and legalization then left -10.686 ns of setup, with a load crossbar gate legalized 117 um away from its place; scratch runs without repeaters on the new views did not converge there either. So main's flow does not yet build the top, and the release's figures above (r17, fc6e6f5 and df239cf) are the latest for the top. `runs/slew_limit_models.rst` gives the runs and what is left.
-- Against flat timing of r17, the new partition views are optimistic by more than 0.02 ns at 201 pin figures (at most 0.042 ns): the lumped clock pin capacitance reads the capture clock about 0.02 ns late, and at slow the nearest top register to flat timing's reference is 0.046 ns off it. `make own-checks` fails on r17 for that and for the slew limit.
+- Release 1.1 is not made. Since the release, the partition's views carry a slew limit on every input and transition tables with derated checks (97e1895), flat timing checks every partition input pin against the limit (7a8ddb8), the model check joins `make own-checks` at 0.02 ns (1429993), and the top's views are made the same way with their own check in `make handoff` (76f8924). The partition's databases were rebuilt byte for byte each time. The top gets a pair of repeaters at every partition input, set in at the floorplan (f105387). Run r18 on that flow stopped in its global route stage at -10.686 ns. The causes and the changes since are in `runs/r19_top.rst`:
+  - the column's vertical layers were full where it meets the spine, so nets that repair touched were routed round the partitions: the top now holds back 0.15 of Metal2 in place of 0.3 (744e324);
+  - legalizing all cells after each repair moved 600 to 1,400 of them by more than 10 um: at the top only the cells that repair added or resized are now legalized (3d87fb3), and a scratch copy of the stage ended at -0.009 / +0.011 ns;
+  - the global placer left some repeaters far from their pins, so repair put a weak buffer on the wire to the pin (97 pins over the slow limit at r19's global route): the ECO now reads the fast views with their limit and puts an `sg13g2_buf_16` at every pin over either limit (f712ca1);
+  - the views' clock pin carries the load that the top's `sg13g2_buf_16` sees behind the net's resistance (90.0 fF at slow for the 146.2 fF lump; a7dee85), and the model check counts the top's budgets from flat timing's reference latency itself (08c8944).
+
+  With all of these, run r21 (3d87fb3) routed the top with no violation and ended its ECO at +0.406 / +0.087 ns (flow). On r21, flat timing found every partition port bit within budget, setup +0.406 ns, hold -0.003 ns at fast (the removal check of `hresetn` at the status crossing), and 4 partition input pins over the slow limit and 11 over the fast one, all u_corr2 `ld_rsp_data` bits whose ECO buffer was legalized about 425 um from its pin. The model check found u_corr0 to u_corr2 within 0.012 ns and u_corr3 up to 0.024 ns optimistic (145 figures). The top's sign-off on r21 failed on those pins' slews (`electrical`) and on `record`, whose figures moved with the new top (cell area 508,611 um2, wire 2.364 m, setup +0.406 ns); its other 29 checks passed, DRC, LVS, IR drop, slack (+0.406 / +0.087 ns), power (240.25 mW) and mutants among them (`runs/r19_top.rst`). So release 1.1 is not made, and the release's figures above (r17, fc6e6f5 and df239cf) are still the latest signed-off ones for the top. What is left before the release run is listed at the end of `runs/r19_top.rst`.
+- Model check, a listed miss: on r21, u_corr3 is optimistic by 0.021 to 0.024 ns at 145 figures (134 hold at fast, 11 setup at slow), against the tolerance of 0.02 ns. Its clock pin's driver stands 100 um from the pin, and the top's wire between them sees only the view's clock pin load (52.7 fF at fast), where flat timing hangs the partition's whole clock net behind it. The other three instances are within 0.012 ns. Against r17, the views of 97e1895 had been optimistic at 201 figures by up to 0.042 ns.
 - The `crn_valid` input path and its 18 `rebuffer` cells were read, not mended (run record).
-- `signoff/pending` holds one row, a `tool:` row for the top's mutants. The sign-off rule that sets aside the peak search's corner-start mutant has a fixed 38 s CPU limit on its proof. The proof took 28 to 31 s on 8 cores and up to 34.6 s on 15, and ran out on 15 at release 1.0, so the count is 26 of 30 in some runs and 25 of 30 in others. The bench's new run `counter_age` catches control mutant 109 (17 of 20 in a mutants run with it). The other survivors change no port in any cycle (`runs/mutants_top_1.1.rst`), so no bench case can stand in for the set-aside.
+- `signoff/pending` holds one row, a `tool:` row for the top's mutants. The sign-off rule that sets aside the peak search's corner-start mutant has a fixed 38 s CPU limit on its proof. The proof took 28 to 31 s on 8 cores and up to 34.6 s on 15, and ran out on 15 at release 1.0, so the count is 26 of 30 in some runs and 25 of 30 in others. A top mutants run at `-j 4` on 16f08ca, on a new machine, reported 30.74 s and passed with 26 of 30 and 17 of 20, and the top's mutants passed in a CI rehearsal of f712ca1 too; signoff noted that nothing failed under the row, which stays because the verdict still turns on machine load. The bench's new run `counter_age` catches control mutant 109 (17 of 20 in a mutants run with it). The other survivors change no port in any cycle (`runs/mutants_top_1.1.rst`), so no bench case can stand in for the set-aside.
 
 ## Use
 
