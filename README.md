@@ -85,7 +85,7 @@ Open:
   With all of these, run r21 (3d87fb3) routed the top with no violation and ended its ECO at +0.406 / +0.087 ns (flow). On r21, flat timing found every partition port bit within budget, setup +0.406 ns, hold -0.003 ns at fast (the removal check of `hresetn` at the status crossing), and 4 partition input pins over the slow limit and 11 over the fast one, all u_corr2 `ld_rsp_data` bits whose ECO buffer was legalized about 425 um from its pin. The model check found u_corr0 to u_corr2 within 0.012 ns and u_corr3 up to 0.024 ns optimistic (145 figures). The top's sign-off on r21 failed on those pins' slews (`electrical`) and on `record`, whose figures moved with the new top (cell area 508,611 um2, wire 2.364 m, setup +0.406 ns); its other 29 checks passed, DRC, LVS, IR drop, slack (+0.406 / +0.087 ns), power (240.25 mW) and mutants among them (`runs/r19_top.rst`). So release 1.1 is not made, and the release's figures above (r17, fc6e6f5 and df239cf) are still the latest signed-off ones for the top. What is left before the release run is listed at the end of `runs/r19_top.rst`.
 - Model check, a listed miss: on r21, u_corr3 is optimistic by 0.021 to 0.024 ns at 145 figures (134 hold at fast, 11 setup at slow), against the tolerance of 0.02 ns. Its clock pin's driver stands 100 um from the pin, and the top's wire between them sees only the view's clock pin load (52.7 fF at fast), where flat timing hangs the partition's whole clock net behind it. The other three instances are within 0.012 ns. Against r17, the views of 97e1895 had been optimistic at 201 figures by up to 0.042 ns.
 - The `crn_valid` input path and its 18 `rebuffer` cells were read, not mended (run record).
-- `signoff/pending` holds one row, a `tool:` row for the top's mutants. The sign-off rule that sets aside the peak search's corner-start mutant has a fixed 38 s CPU limit on its proof. The proof took 28 to 31 s on 8 cores and up to 34.6 s on 15, and ran out on 15 at release 1.0, so the count is 26 of 30 in some runs and 25 of 30 in others. A top mutants run at `-j 4` on 16f08ca, on a new machine, reported 30.74 s and passed with 26 of 30 and 17 of 20, and the top's mutants passed in a CI rehearsal of f712ca1 too; signoff noted that nothing failed under the row, which stays because the verdict still turns on machine load. The bench's new run `counter_age` catches control mutant 109 (17 of 20 in a mutants run with it). The other survivors change no port in any cycle (`runs/mutants_top_1.1.rst`), so no bench case can stand in for the set-aside.
+- `signoff/pending` holds one row, a `tool:` row for the top's mutants. The sign-off rule that sets aside the peak search's corner-start mutant has a fixed 38 s CPU limit on its proof. The proof took 28 to 31 s on 8 cores and up to 34.6 s on 15, and ran out on 15 at release 1.0, so the count is 26 of 30 in some runs and 25 of 30 in others. A top mutants run at `-j 4` on 16f08ca, on a new machine, reported 30.74 s and passed with 26 of 30 and 17 of 20, and the top's mutants passed in a CI rehearsal of f712ca1 too, but in a CI rehearsal of 3d87fb3 the proof ran out and they were OPEN under the row. The row stays, since the verdict still turns on machine load. The bench's new run `counter_age` catches control mutant 109 (17 of 20 in a mutants run with it). The other survivors change no port in any cycle (`runs/mutants_top_1.1.rst`), so no bench case can stand in for the set-aside.
 
 ## Use
 
