@@ -104,9 +104,8 @@ proc model_reference {clock} {
   set best ""
   dict for {pin corners} $pins {
     set latency [lindex [dict values $corners] 0]
-    if {$best eq "" || abs($latency - $target) < $distance} {
+    if {$best eq "" || abs($target - $latency) < abs($offset)} {
       set best $pin
-      set distance [expr {abs($latency - $target)}]
       set offset [expr {$target - $latency}]
     }
   }
