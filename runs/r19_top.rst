@@ -116,7 +116,7 @@ The model check (``scripts/model_timing.py``, 0.02 ns) compared 1,672 pin figure
 
 Sign-off of the top on r21 (``signoff run -j 8``): ``SIGNOFF FAIL priego_sde (not signed off): 29 passed; failed: electrical, record``, in 1,244 s. DRC, LVS, IR drop, power (240.25 mW), slack (setup +0.406 ns, hold +0.087 ns) and mutants passed. ``record`` failed on three figures that moved with the new top: cell area 508,611 um2 (recorded 473,355), setup slack +0.406 ns (recorded +0.194) and wire length 2.364 m (recorded 2.301 m). ``slack`` passed at all 42 items. ``electrical`` failed on the same u_corr2 ``ld_rsp_data`` pins, 4 over the slow limit, 8 over the typical limit of 0.040 ns and 9 over the fast limit. The partition's own sign-off in the same checkout passed (SIGNOFF PASS, 30 checks, 2,073 s at ``-j 3``).
 
-The sign-off verdict lines, the failed items and the flat timing and model check summaries are in ``r21_signoff_excerpt.txt``. r21's routed layout is ``priego_sde_final_r21.png`` and its congestion map at the end of the global route stage ``priego_sde_grt_congestion_r21.png``.
+The sign-off verdict lines, the failed items and the flat timing and model check summaries are in ``r21_signoff_excerpt.txt``, and the worst paths of each check, mode and corner of that sign-off run in ``priego_sde_signoff_paths_r21.txt`` (``scripts/path_excerpt.py``). r21's routed layout is ``priego_sde_final_r21.png`` and its congestion map at the end of the global route stage ``priego_sde_grt_congestion_r21.png``.
 
 What is left
 ------------
