@@ -134,8 +134,8 @@ Both resets are active low and asserted asynchronously.
      - SRAM contents, the crossing copy registers
      - SRAM contents, the crossing copy registers
    * - after release
-     - the core takes the held configuration within 64 core cycles, takes no corner before a configuration and a frame start, and answers STALE until the second frame start (interface note, section "Resets")
-     - the reset values reach the core with the next transfer, within 64 core cycles, so software must write CTRL, FRAME and THRESH again. STATUS, CORNERS and ANSWERED read zero until the next status transfer
+     - the core takes the held configuration, takes no corner before a configuration and a frame start, and answers STALE until the second frame start (interface note, section "Resets")
+     - the reset values reach the core with the next transfer, so software must write CTRL, FRAME and THRESH again. STATUS, CORNERS and ANSWERED read zero until the next status transfer (interface note, section "Registers")
 
 Neither reset alone can stop the handshakes, in any phase and in either release order (bench runs ``fabric_reset`` and ``core_reset``). In test mode every core clear follows ``rst_n`` directly, at the top and in the partitions, and the fabric clears follow ``hresetn`` as in function mode.
 

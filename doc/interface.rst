@@ -173,12 +173,12 @@ Pixel port
 
 Every beat with ``pix_valid`` high carries one left and one right pixel of the same column. The beat with ``pix_sof`` high is row 0, column 0 of a frame, whether or not ``pix_sol`` is also high, and ``pix_fid`` in that beat becomes the current frame parity. A beat with ``pix_sol`` high starts the next row at column 0. Later beats of a row take the next columns. Beats at column ``FRAME.width`` or beyond are ignored. Pixels are written in whole words of 8 columns, so a row that ends early keeps the old contents of its unfinished word and of the words after it. Pixels are never back-pressured.
 
-Rows are written into a ring of 16 row slots that runs on across frame starts, so every new row replaces the oldest one. A row counts as complete once its pixel at column ``FRAME.width`` - 1 has been received, or once the next row has started. Let R be the number of rows of the current frame that have started. A row completion or a frame start is seen by the corner port for corners accepted 16 or more edges after the beat, and never for corners accepted before it.
+Rows are written into a ring of 16 row slots that runs on across frame starts, so every new row replaces the oldest one. A row counts as complete once its pixel at column ``FRAME.width`` - 1 has been received, or once the next row has started. Let R be the number of rows of the current frame that have started. A frame has at most 2,047 rows. A row completion or a frame start is seen by the corner port for corners accepted 16 or more edges after the beat, and never for corners accepted before it. Such events are seen in the order of their beats, and a corner never sees an older state than a corner taken before it. The same holds for register writes.
 
 Corner port
 -----------
 
-A corner is taken at an edge where ``crn_valid`` and ``crn_ready`` are both high. The source must hold ``crn_valid`` and ``crn_data`` until then. ``crn_ready`` is a register that rises only after the offered corner has been judged, so at most one corner is taken in any three cycles. A corner offered in every cycle is taken at that rate, and ``crn_ready`` is low in between.
+A corner is taken at an edge where ``crn_valid`` and ``crn_ready`` are both high. The source must hold ``crn_valid`` and ``crn_data`` until then. ``crn_ready`` is a register that rises only after the offered corner has been judged, so at most one corner is taken in any three cycles. A corner offered in every cycle is taken at that rate, and ``crn_ready`` is low in between. A corner first offered at edge n that can be taken then is taken at edge n + 2.
 
 The offered corner is judged in this order, with W = ``FRAME.width``, H = ``FRAME.height`` and R as above:
 
@@ -190,7 +190,7 @@ The offered corner is judged in this order, with W = ``FRAME.width``, H = ``FRAM
 #. row y + 4 is not yet complete: the corner waits, with ``crn_ready`` low.
 #. otherwise it is correlated, once an instance can take it. Until then it waits with ``crn_ready`` low.
 
-An answered corner waits with ``crn_ready`` low while the answer queue holds ``ANSWER_DEPTH`` (16) corners. A queue entry is freed when its corner leaves the queue, a few edges before its result reaches the pins. The thresholds and ``CTRL.enable`` used for a corner are those in force in the core when it is judged, one edge before the edge that takes it.
+An answered corner waits with ``crn_ready`` low while the answer queue holds ``ANSWER_DEPTH`` (16) corners. A queue entry is freed when its corner leaves the queue, 6 edges before its result reaches the pins, and an answered corner waiting for the entry is taken at that edge at the earliest. The thresholds and ``CTRL.enable`` used for a corner are those in force in the core when it is judged, one edge before the edge that takes it.
 
 Results
 -------
@@ -228,7 +228,7 @@ The registers sit on ``hclk`` behind a zero-wait-state AHB-Lite slave. ``hreadyo
      - RW
      - [10:3] width / 8, [26:16] height
      - width 1,024, height 1,080
-     - frame size in pixels; width is a multiple of 8 from 128 to 1,024, and bits [2:0] read zero. Other widths are stored as written, and results for them are not specified
+     - frame size in pixels; width is a multiple of 8 from 128 to 1,024, and bits [2:0] read zero. Other widths are stored as written, and results for them are not specified. Write it between frames, 64 or more core cycles before the next frame start. Results for a frame during which it changes are not specified
    * - 0x00C
      - THRESH
      - RW
@@ -252,9 +252,11 @@ The registers sit on ``hclk`` behind a zero-wait-state AHB-Lite slave. ``hreadyo
      - RO
      - [31:0]
      - 0
-     - corners answered without correlation since the core reset
+     - corners answered without correlation since the core reset, counted when taken
 
-Unused bits read zero. CTRL, FRAME and THRESH reach the core through a four-phase request and acknowledge handshake that repeats without pause, each transfer carrying a snapshot taken when its request rises. A write therefore takes effect for corners taken 64 or more core cycles after its data phase, and never for corners taken before it. STATUS, CORNERS and ANSWERED come back the same way and are at most 64 core cycles old when read. After a fabric reset alone they read zero until the next transfer arrives, within 64 core cycles.
+Unused bits read zero. CTRL, FRAME and THRESH reach the core through a four-phase request and acknowledge handshake that repeats without pause, each transfer carrying a snapshot taken when its request rises. A write therefore takes effect for corners taken 64 or more core cycles after its data phase, and never for corners taken before it. Where a core reset falls within those 64 cycles, they count from the edge at which the core leaves reset. STATUS, CORNERS and ANSWERED come back the same way and are at most 64 core cycles old when read. After a fabric reset alone they read zero until the next transfer arrives, within 64 core cycles.
+
+``hclk`` may stop while ``clk`` runs. The core keeps its configuration, and after ``hclk`` restarts the 64-cycle figures of writes and of STATUS, CORNERS and ANSWERED count from its first edge.
 
 Resets
 ------
@@ -283,7 +285,7 @@ Resets
 
 The power-on reset is a core reset. After a core reset the core takes no corner until it has received a configuration and seen a frame start. From that frame start to the next one, every corner taken is answered STALE, since a corner held by the source across the reset cannot be told apart from one of the new frame. Correlation resumes at the second frame start after the reset. The fabric side may take an AHB transfer in the first cycle after ``hresetn`` is released.
 
-The core leaves reset at the third rising edge of ``clk`` after ``rst_n`` rises, counting the first edge after the rise as edge 1. If ``hresetn`` was high throughout and ``rst_n`` was low for at least 8 ``hclk`` cycles, a configuration transfer is already waiting at the release and reaches the core at edge 6. A beat with ``pix_sof`` at edge 6 or later then starts a frame, and one at edge 5 or earlier is ignored. After a shorter core reset, or with a fabric reset in it, the edge at which the first configuration arrives depends on the phase of the handshake.
+The core leaves reset at the third rising edge of ``clk`` after ``rst_n`` rises, counting the first edge after the rise as edge 1. If ``hresetn`` was high throughout and ``rst_n`` was low for at least 8 ``hclk`` cycles, a configuration transfer is already waiting at the release and reaches the core at edge 6. A beat with ``pix_sof`` at edge 6 or later then starts a frame, and one at edge 5 or earlier is ignored. After a shorter core reset, or with a fabric reset in it, the edge at which the first configuration arrives depends on the phase of the handshake. It is edge 6 at the earliest, so a ``pix_sof`` at edge 5 or earlier is ignored after any core reset, and at the latest 64 core cycles after the later of the core leaving reset and ``hresetn`` rising.
 
 Either side of each handshake may leave reset while the other side's request or acknowledge is high. A requester waits for the acknowledge line to be low before it starts, and a receiver that finds the request high after its reset takes the held data and acknowledges it. Neither reset alone can stop the handshakes.
 

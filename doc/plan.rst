@@ -37,7 +37,7 @@ Normalized score
 - p = q * w.
 - s = 2 e_c - e(varl) - e(varr) - 5. The score is p << s for s >= 0 and p >> -s for s < 0, saturated at 65,535.
 
-The score approximates 65,536 cov^2 / (varl varr), the squared zero-mean normalized cross-correlation, with a relative error of about 1 %. Negative correlation scores zero and is never a match.
+The score approximates 65,536 cov^2 / (varl varr), the squared zero-mean normalized cross-correlation, with a relative error below 2 % for scores of 1,000 and above. Negative correlation scores zero and is never a match.
 
 Peak and uniqueness
 ~~~~~~~~~~~~~~~~~~~
