@@ -72,7 +72,8 @@
       "+test=registers",
       "+test=corner_rate",
       "+test=wide_frame",
-      "+test=counter_age"
+      "+test=counter_age",
+      "+test=row_overwrite"
     ]
   },
   "spec": "doc/plan.rst",

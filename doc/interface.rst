@@ -190,6 +190,8 @@ The offered corner is judged in this order, with W = ``FRAME.width``, H = ``FRAM
 #. row y + 4 is not yet complete: the corner waits, with ``crn_ready`` low.
 #. otherwise it is correlated, once an instance can take it. Until then it waits with ``crn_ready`` low.
 
+A corner taken for correlation at edge k is answered STALE all the same if the row that replaces its row y - 3 in the ring starts at edge k + 104 or earlier. Rows that end early can bring two row starts within a few edges, and the new row's first words then reach the band before the copy has read it. Such a corner has the latency of any other result and counts as taken for correlation, not as answered.
+
 An answered corner waits with ``crn_ready`` low while the answer queue holds ``ANSWER_DEPTH`` (16) corners. A queue entry is freed when its corner leaves the queue, 6 edges before its result reaches the pins, and an answered corner waiting for the entry is taken at that edge at the earliest. The thresholds and ``CTRL.enable`` used for a corner are those in force in the core when it is judged, one edge before the edge that takes it.
 
 Results
@@ -297,7 +299,7 @@ Where requests meet
 - Threshold change against a corner being taken: the corner uses the value in force in the core at its taking edge (see Registers for when a write is in force).
 - Corners offered in every cycle: taken at most one in three cycles.
 - Answer queue full: an answered corner waits with ``crn_ready`` low; a corner to be correlated is taken as usual.
-- A new row overwriting a band being copied: cannot happen, since a band is copied only while its oldest row is no older than R - 15 and a copy ends before two more rows start (width at least 128 pixels).
+- A new row overwriting a band being copied: a band is copied only while its oldest row is no older than R - 15, and a row that ends early lets the row that replaces it start during the copy. The corner is then answered STALE, by the rule under "Corner port". A row that starts later writes only words that the copy has already read.
 - Two jobs on one instance: the dispatcher spaces jobs to an instance by at least ``JOB_LANE`` cycles, and a job from the one two earlier by at least ``JOB_HOLD``. An instance that still finds no free store sets its sticky ``job_error`` bit.
 
 Partition ports
@@ -345,6 +347,6 @@ Every partition port is registered inside the partition. Widths and edges follow
      - 1, 64
      - the result, ``PART_LAT`` edges after ``job_valid`` (584 at 16 lanes)
 
-The first load request of a job leaves the partition pins within 8 edges of its ``job_valid`` edge, so a copy ends well before a second new row could start (see "Where requests meet").
+The first load request of a job is at the partition pins 3 edges after its ``job_valid`` edge, and the copy's 104 requests follow in consecutive cycles. For a corner taken at edge k the last band read is therefore at the SRAM edge k + 115, and a new row writes its first word at the SRAM edge 10 edges after its first beat. The top's rule on rows that replace a band being copied (see "Corner port") rests on these figures.
 
 A band of row slot s holds its row in bank s mod 8 at word address {s[3], eye, word[6:0]}, where word c / 8 holds columns c to c + 7 with column c mod 8 in byte c mod 8. In edge t, the instance ``u_corr``\ i owns bank (t + 2i) mod 8 at the SRAMs, and the banks of the other parity are free for the pixel writer.

@@ -68,7 +68,7 @@ A correlated corner returns status MATCHED, the unique flag, D and the peak scor
 Band buffer and load schedule
 -----------------------------
 
-Each eye needs 16 rows of 128 words, so the 4,096 words of both eyes fill the eight 512x64 banks exactly. A new row goes to the next of 16 row slots, by a line counter that runs on across frame starts, so it always replaces the oldest row. Slot s lives in bank s mod 8 at address {s[3], eye, word[6:0]}, and an 8-row band uses each bank once. The dispatcher keeps the slot of row 0 of the current frame and sends the slot of row y - 3 with the job.
+Each eye needs 16 rows of 128 words, so the 4,096 words of both eyes fill the eight 512x64 banks exactly. A new row goes to the next of 16 row slots, by a line counter that runs on across frame starts, so it always replaces the oldest row. Slot s lives in bank s mod 8 at address {s[3], eye, word[6:0]}, and an 8-row band uses each bank once. The dispatcher keeps the slot of row 0 of the current frame and sends the slot of row y - 3 with the job. It also compares every row start against that slot for each job until the copy can no longer be reached, and the result merge turns the result of a job whose slot was taken into a STALE answer.
 
 A band is 10 right words per row, since 73 columns fit in 10 words at any alignment, and 3 left words, since 10 columns can straddle three. The copy is 8 x 13 = 104 words.
 

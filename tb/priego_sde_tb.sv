@@ -9,6 +9,7 @@ module priego_sde_tb;
   localparam int FRAME_SEEN = 16;         // edges until a pixel event reaches the corner port
   localparam int CONFIG_SEEN = 65;        // 64 core cycles after the data phase, plus one for the clock race
   localparam int COUNT_SEEN = 7;          // two core and three fabric edges from a take to a read that counts it, less one for the clock race
+  localparam int COPY_REACH = 104;        // latest row start after a take that makes a correlated corner STALE
   localparam int FRAME_GUARD = 128;       // least spacing of a core reset release and the next frame start
   localparam int FIRST_FRAME_EDGE = 6;    // first edge after a core reset release whose frame start counts
   localparam int RESET_HOLD_LONG = 40;
@@ -67,6 +68,7 @@ module priego_sde_tb;
   typedef struct {
     int count;
     logic [63:0] words [MAX_WORDS];
+    int replacer [MAX_WORDS];   // for a correlated word, the row start that replaces its row y - 3, else -1
     bit may_wait;
     bit may_correlate;
     bit may_answer;
@@ -194,6 +196,8 @@ module priego_sde_tb;
   frame_event_t frame_events[$];
   frame_state_t frame_base = '{level: 0, frame: -1, parity: 1'b0, started: 0, complete: 0};
   logic [15:0] beat_store [int];
+  int row_start_edges[$];           // every row and frame start since the core reset, in order
+  int row_start_index [int];        // by frame and row
 
   expect_t expected[$];
   take_t takes[$];
@@ -508,16 +512,29 @@ module priego_sde_tb;
     sde_model_pkg::peak(scores, 16'd0, 8'd0, peak_d, peak_score, runner_up, unique_flag);
   endfunction
 
-  function automatic void add_word(ref outcome_t outcome, input logic [63:0] word);
+  function automatic void add_word(ref outcome_t outcome, input logic [63:0] word, input int replacer);
     for (int i = 0; i < outcome.count; i++) begin
-      if (outcome.words[i] === word) begin
+      if (outcome.words[i] === word && outcome.replacer[i] == replacer) begin
         return;
       end
     end
     if (outcome.count < MAX_WORDS) begin
       outcome.words[outcome.count] = word;
+      outcome.replacer[outcome.count] = replacer;
       outcome.count++;
     end
+  endfunction
+
+  // The row start that takes the ring slot of row y - 3 is the 16th after that row's own.
+  function automatic int replacing_start(input int frame, input logic [31:0] corner);
+    int key;
+    key = beat_key(frame, int'(corner[CRN_Y_LSB +: 11]) - 3, 0);
+    return row_start_index.exists(key) ? row_start_index[key] + 16 : -1;
+  endfunction
+
+  // A correlated corner is answered STALE when that row starts no later than COPY_REACH edges after the take.
+  function automatic bit copy_overwritten(input int replacer, input int take);
+    return replacer >= 0 && replacer < row_start_edges.size() && row_start_edges[replacer] <= take + COPY_REACH;
   endfunction
 
   // Every state and configuration that may be in force at edge k gives one allowed outcome.
@@ -535,6 +552,7 @@ module priego_sde_tb;
     outcome.missing = 1'b0;
     foreach (outcome.words[i]) begin
       outcome.words[i] = '0;
+      outcome.replacer[i] = -1;
     end
     config_candidates(k, configs);
     frame_candidates(k, states);
@@ -553,12 +571,12 @@ module priego_sde_tb;
           if (build) begin
             word = correlate_from_store(states[j].frame, corner, configs[i], missing);
             outcome.missing |= missing;
-            add_word(outcome, word);
+            add_word(outcome, word, replacing_start(states[j].frame, corner));
           end
         end else begin
           outcome.may_answer = 1'b1;
           if (build) begin
-            add_word(outcome, sde_model_pkg::answer(corner, 3'(verdict)));
+            add_word(outcome, sde_model_pkg::answer(corner, 3'(verdict)), -1);
           end
         end
       end
@@ -602,6 +620,9 @@ module priego_sde_tb;
   task automatic check_result(input int k);
     expect_t head;
     bit match;
+    bit by_answer;
+    bit by_overwrite;
+    logic [63:0] word;
     while (expected.size() > 0 && expected[0].due < k) begin
       head = expected.pop_front();
       fail($sformatf("no result for corner %h taken at edge %0d, due at edge %0d", head.corner, head.take, head.due));
@@ -624,9 +645,22 @@ module priego_sde_tb;
       end
       head = expected.pop_front();
       match = 1'b0;
+      by_answer = 1'b0;
+      by_overwrite = 1'b0;
       for (int i = 0; i < head.outcome.count; i++) begin
-        if (head.outcome.words[i] === res_data) begin
+        if (copy_overwritten(head.outcome.replacer[i], head.take)) begin
+          head.outcome.words[i] = sde_model_pkg::answer(head.corner, ST_STALE);
+        end
+      end
+      for (int i = 0; i < head.outcome.count; i++) begin
+        word = head.outcome.words[i];
+        if (word === res_data) begin
           match = 1'b1;
+          if (copy_overwritten(head.outcome.replacer[i], head.take)) begin
+            by_overwrite = 1'b1;
+          end else if (word[RES_STATUS_LSB +: 3] != ST_MATCHED) begin
+            by_answer = 1'b1;
+          end
         end
       end
       if (!match && head.outcome.count > 0) begin
@@ -646,8 +680,14 @@ module priego_sde_tb;
         takes[head.index].status = res_data[RES_STATUS_LSB +: 3];
         takes[head.index].result = res_data;
         takes[head.index].matched = res_data[RES_STATUS_LSB +: 3] == ST_MATCHED;
-        takes[head.index].answered_min = res_data[RES_STATUS_LSB +: 3] != ST_MATCHED;
-        takes[head.index].answered_max = res_data[RES_STATUS_LSB +: 3] != ST_MATCHED;
+        // A corner turned STALE by its copy was taken for correlation and is not counted as answered.
+        if (match) begin
+          takes[head.index].answered_min = by_answer && !by_overwrite;
+          takes[head.index].answered_max = by_answer;
+        end else begin
+          takes[head.index].answered_min = res_data[RES_STATUS_LSB +: 3] != ST_MATCHED;
+          takes[head.index].answered_max = res_data[RES_STATUS_LSB +: 3] != ST_MATCHED;
+        end
       end
       if (watch_tag >= 0 && int'(res_data[CRN_TAG_LSB +: 10]) == watch_tag) begin
         watch_seen = 1'b1;
@@ -672,6 +712,13 @@ module priego_sde_tb;
     row_closed = 1'b1;
   endtask
 
+  function automatic void note_row_start(input int k);
+    if (pin_row < 2048) begin
+      row_start_index[beat_key(pin_frame, pin_row, 0)] = row_start_edges.size();
+    end
+    row_start_edges.push_back(k);
+  endfunction
+
   task automatic watch_pixels(input int k);
     int smallest;
     int largest;
@@ -694,6 +741,7 @@ module priego_sde_tb;
         end
         core_tracking = 1'b1;
         push_frame_event(EV_FRAME, k, 0);
+        note_row_start(k);
         row_closed = 1'b0;
         row_early = -1;
       end
@@ -706,6 +754,7 @@ module priego_sde_tb;
         pin_col = 0;
         if (core_tracking) begin
           push_frame_event(EV_ROW, k, pin_row);
+          note_row_start(k);
           row_closed = 1'b0;
           row_early = -1;
         end
@@ -855,6 +904,8 @@ module priego_sde_tb;
     core_tracking = 1'b0;
     frame_base = '{level: 0, frame: -1, parity: 1'b0, started: 0, complete: 0};
     frame_events.delete();
+    row_start_edges.delete();
+    row_start_index.delete();
     expected.delete();
     epoch++;
     epoch_assert.push_back(cyc);
@@ -2441,6 +2492,119 @@ module priego_sde_tb;
     closing_reads();
   endtask
 
+  // RUN: ROW OVERWRITE
+  // Rows that end early let the row that replaces a band's oldest row start while an instance
+  // still copies the band. Each trial puts the band of its corner at the oldest rows that are
+  // correlated, then starts row R as one beat and row R + 1, the replacing row, at chosen edges
+  // around the take. Trials are 16 rows apart, so no patch holds a row that ended early.
+  localparam int OVERWRITE_WIDTH = 128;
+  localparam int OVERWRITE_HEIGHT = 64;
+
+  typedef struct {
+    int lead;               // edges from the take to the replacing row's first beat
+    int x;
+    int extra;              // corners taken just before, one for each busy instance
+  } overwrite_trial_t;
+
+  task automatic send_beat(input int seed, input bit sof, input bit sol, input int row, input int col);
+    pix_valid = 1'b1;
+    pix_sof = sof;
+    pix_sol = sol;
+    pix_fid = sof ? next_parity : 1'($urandom_range(0, 1));
+    pix_data = {source_pixel(seed, 1, row, col), source_pixel(seed, 0, row, col)};
+  endtask
+
+  task automatic send_row(input int seed, input int row, input int beats);
+    for (int col = 0; col < beats; col++) begin
+      @(negedge clk);
+      send_beat(seed, row == 0 && col == 0, row > 0 && col == 0, row, col);
+    end
+    @(negedge clk);
+    pixel_idle();
+  endtask
+
+  function automatic logic [31:0] trial_corner(input int x, input int y);
+    logic [31:0] corner;
+    corner = {10'(tag_count), pin_parity, 11'(y), 10'(x)};
+    tag_count++;
+    return corner;
+  endfunction
+
+  task automatic overwrite_trial(input int seed, input overwrite_trial_t trial);
+    logic [31:0] corners[$];
+    int rows;
+    int take;
+    int first;
+    int last;
+    int e;
+    int m;
+    rows = pin_row + 1;
+    for (int i = 0; i < trial.extra; i++) begin
+      corners.push_back(trial_corner(BAND_LEFT + 11 * i, rows - 12 + (i % 2)));
+    end
+    corners.push_back(trial_corner(trial.x, rows - 12));
+    // Corner m is offered at edge take - 2 - 4 * (extra - m) and taken two edges later.
+    take = cyc + 8 + 4 * trial.extra + ((trial.lead < 0) ? -trial.lead : 0);
+    first = take - 2 - 4 * trial.extra;
+    last = take + trial.lead + OVERWRITE_WIDTH;
+    do begin
+      @(negedge clk);
+      e = cyc + 1;
+      m = (e - first) / 4;
+      if (e >= first && (e - first) % 4 == 0 && m < corners.size()) begin
+        crn_valid = 1'b1;
+        crn_data = corners[m];
+      end
+      if (e == take + trial.lead - 1) begin
+        send_beat(seed, 1'b0, 1'b1, rows, 0);
+      end else if (e >= take + trial.lead && e < last) begin
+        send_beat(seed, 1'b0, e == take + trial.lead, rows + 1, e - take - trial.lead);
+      end else begin
+        pixel_idle();
+      end
+    end while (e < last);
+    @(negedge clk);
+    pixel_idle();
+    if (takes.size() == 0 || takes[takes.size() - 1].corner != corners[corners.size() - 1] || takes[takes.size() - 1].edge_taken != take) begin
+      fail($sformatf("bench: trial corner at row %0d not taken at edge %0d as planned", rows - 12, take));
+    end
+  endtask
+
+  task automatic run_row_overwrite();
+    overwrite_trial_t trials[$];
+    int seed;
+    int row;
+    open_run(40000, OVERWRITE_WIDTH, OVERWRITE_HEIGHT);
+    trials = '{
+      '{lead: 2, x: 67, extra: 0}, '{lead: 104, x: 68, extra: 1}, '{lead: 105, x: 69, extra: 2}, '{lead: -2, x: 72, extra: 3},
+      '{lead: -3, x: 100, extra: 0}, '{lead: 0, x: 122, extra: 1}, '{lead: 103, x: 67, extra: 2}, '{lead: 106, x: 70, extra: 3},
+      '{lead: 1, x: 80, extra: 0}, '{lead: 50, x: 67, extra: 1}, '{lead: -1, x: 90, extra: 2}, '{lead: 120, x: 67, extra: 3}
+    };
+    prime_frame(64);
+    for (int frame = 0; frame < 3; frame++) begin
+      seed = pixel_seed + 7919 * frames_sent;
+      sof_countdown = NEVER;
+      for (row = 0; row < 19; row++) begin
+        send_row(seed, row, OVERWRITE_WIDTH);
+      end
+      send_row(seed, 19, 5);
+      wait_edges(24);
+      for (int t = 0; t < 4; t++) begin
+        overwrite_trial(seed, trials[4 * frame + t]);
+        row = pin_row + 1;
+        repeat (14) begin
+          send_row(seed, row, OVERWRITE_WIDTH);
+          row++;
+        end
+        wait_edges(24);
+      end
+      frames_sent++;
+      next_parity = ~next_parity;
+    end
+    drain();
+    closing_reads();
+  endtask
+
   // RUN SELECTION
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2457,6 +2621,7 @@ module priego_sde_tb;
       "corner_rate": run_corner_rate();
       "wide_frame": run_wide_frame();
       "counter_age": run_counter_age();
+      "row_overwrite": run_row_overwrite();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

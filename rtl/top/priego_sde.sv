@@ -154,6 +154,8 @@ module priego_sde
   logic [10:0] rows_started;
   logic [10:0] rows_complete;
   logic [3:0]  row0_slot;
+  logic        row_began;
+  logic [3:0]  newest_slot;
 
   sde_pix_in u_pix_in (
     .clk            (clk),
@@ -174,7 +176,9 @@ module priego_sde
     .frame_parity   (frame_parity),
     .rows_started   (rows_started),
     .rows_complete  (rows_complete),
-    .row0_slot      (row0_slot)
+    .row0_slot      (row0_slot),
+    .row_began      (row_began),
+    .newest_slot    (newest_slot)
   );
 
   // BAND BUFFER AND LOAD CROSSBAR
@@ -223,6 +227,8 @@ module priego_sde
   logic [JOB_WIDTH-1:0] job_data;
   logic                 answer_valid;
   logic [34:0]          answer_word;
+  logic [3:0]           copy_closed;
+  logic [3:0]           copy_overwritten;
 
   sde_dispatch u_dispatch (
     .clk             (clk),
@@ -236,6 +242,8 @@ module priego_sde
     .rows_started    (rows_started),
     .rows_complete   (rows_complete),
     .row0_slot       (row0_slot),
+    .row_began       (row_began),
+    .newest_slot     (newest_slot),
     .cfg_enable      (cfg_enable),
     .cfg_width_words (cfg_width_words),
     .cfg_height      (cfg_height),
@@ -245,6 +253,8 @@ module priego_sde
     .job_data        (job_data),
     .answer_valid    (answer_valid),
     .answer_word     (answer_word),
+    .copy_closed     (copy_closed),
+    .copy_overwritten(copy_overwritten),
     .corners_taken   (corners_taken),
     .corners_answered(corners_answered)
   );
@@ -334,14 +344,16 @@ module priego_sde
 
   // RESULT MERGE
   sde_res_merge u_res_merge (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .part_valid  (part_res_valid),
-    .part_data   (part_res_data),
-    .answer_valid(answer_valid),
-    .answer_word (answer_word),
-    .res_valid   (res_valid),
-    .res_data    (res_data)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .copy_closed     (copy_closed),
+    .copy_overwritten(copy_overwritten),
+    .part_valid      (part_res_valid),
+    .part_data       (part_res_data),
+    .answer_valid    (answer_valid),
+    .answer_word     (answer_word),
+    .res_valid       (res_valid),
+    .res_data        (res_data)
   );
 
 endmodule

@@ -13,6 +13,8 @@ module sde_dispatch
   input  logic [10:0]          rows_started,
   input  logic [10:0]          rows_complete,
   input  logic [3:0]           row0_slot,
+  input  logic                 row_began,
+  input  logic [3:0]           newest_slot,
   input  logic                 cfg_enable,
   input  logic [7:0]           cfg_width_words,
   input  logic [10:0]          cfg_height,
@@ -22,6 +24,8 @@ module sde_dispatch
   output logic [JOB_WIDTH-1:0] job_data,
   output logic                 answer_valid,
   output logic [34:0]          answer_word,
+  output logic [3:0]           copy_closed,        // a job's copy window closed at the last edge
+  output logic [3:0]           copy_overwritten,   // and a new row took its band's oldest slot
   output logic [31:0]          corners_taken,
   output logic [31:0]          corners_answered
 );
@@ -62,6 +66,8 @@ module sde_dispatch
   logic [3:0]  slot_base;              // slot of row -3
   logic [11:0] stale_limit;
   logic [11:0] ready_limit;
+  logic        row_start;              // in step with stale_limit
+  logic [3:0]  row_start_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,6 +77,8 @@ module sde_dispatch
       slot_base <= '0;
       stale_limit <= '0;
       ready_limit <= '0;
+      row_start <= 1'b0;
+      row_start_slot <= '0;
     end else begin
       if (frame_start) begin
         framed <= 1'b1;
@@ -80,6 +88,8 @@ module sde_dispatch
       slot_base <= row0_slot - 4'(PATCH_LEFT);
       stale_limit <= {1'b0, rows_started} - 12'd12;
       ready_limit <= {1'b0, rows_complete} - 12'd4;
+      row_start <= row_began;
+      row_start_slot <= newest_slot;
     end
   end
 
@@ -209,6 +219,44 @@ module sde_dispatch
       decided_status <= status;
       decided_instance <= pick;
       decided_slot <= slot_base + y[3:0];
+    end
+  end
+
+  // COPY WINDOWS
+  // A row that starts in the slot of a job's row y - 3 while the copy still reads the band
+  // makes the job's result a STALE answer. Row starts up to the judgement are in stale_limit;
+  // the later ones are compared here. The copy's last band read is at the SRAM edge 115 after
+  // the take, and a new row's first write 10 edges after its first beat, so row starts up to
+  // COPY_REACH edges after the take count. row_start trails the beat by two edges, which puts
+  // the last compare at the timer value COPY_CLOSE.
+  localparam int COPY_REACH = 104;
+  localparam logic [TIMER_WIDTH-1:0] COPY_CLOSE = TIMER_WIDTH'(COPY_REACH + 2);
+
+  logic [3:0][3:0] copy_slot;
+  logic [3:0]      copy_hit;
+  logic [3:0]      slot_taken;
+
+  for (genvar i = 0; i < 4; i++) begin : g_copy
+    assign slot_taken[i] = row_start & (row_start_slot == (job_start[i] ? decided_slot : copy_slot[i]));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_slot <= '0;
+      copy_hit <= '0;
+      copy_closed <= '0;
+      copy_overwritten <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (job_start[i]) begin
+          copy_slot[i] <= decided_slot;
+          copy_hit[i] <= slot_taken[i];
+        end else begin
+          copy_hit[i] <= copy_hit[i] | slot_taken[i];
+        end
+        copy_closed[i] <= since_last[i] == COPY_CLOSE;
+        copy_overwritten[i] <= copy_hit[i] | slot_taken[i];
+      end
     end
   end
 

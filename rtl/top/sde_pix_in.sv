@@ -18,7 +18,9 @@ module sde_pix_in (
   output logic        frame_parity,
   output logic [10:0] rows_started,
   output logic [10:0] rows_complete,
-  output logic [3:0]  row0_slot
+  output logic [3:0]  row0_slot,
+  output logic        row_began,          // a row or frame start at the last edge
+  output logic [3:0]  newest_slot
 );
 
   // PORT REGISTER
@@ -90,14 +92,18 @@ module sde_pix_in (
   end
 
   // ROW COUNTS
+  assign newest_slot = line_slot;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      row_began <= 1'b0;
       frame_start <= 1'b0;
       frame_parity <= 1'b0;
       rows_started <= '0;
       rows_complete <= '0;
       row0_slot <= '0;
     end else begin
+      row_began <= row_begin;
       frame_start <= frame_begin;
       if (frame_begin) begin
         frame_parity <= beat_fid;

@@ -4,6 +4,8 @@ module sde_res_merge
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic [3:0]       copy_closed,
+  input  logic [3:0]       copy_overwritten,
   input  logic [3:0]       part_valid,
   input  logic [3:0][63:0] part_data,
   input  logic             answer_valid,
@@ -20,6 +22,35 @@ module sde_res_merge
   function automatic logic [WORD_WIDTH-1:0] gate(input logic valid, input logic [63:0] data);
     return valid ? data[WORD_WIDTH-1:0] : '0;
   endfunction
+
+  // STALE COPIES
+  // One flag for each job in flight on an instance, written when its copy window closes and
+  // read with its result. An instance holds at most three jobs between the two.
+  logic [3:0][63:0] part_word;
+
+  for (genvar i = 0; i < 4; i++) begin : g_part
+    logic [3:0] copy_stale;
+    logic [1:0] write_entry;
+    logic [1:0] read_entry;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy_stale <= '0;
+        write_entry <= '0;
+        read_entry <= '0;
+      end else begin
+        if (copy_closed[i]) begin
+          copy_stale[write_entry] <= copy_overwritten[i];
+          write_entry <= write_entry + 2'd1;
+        end
+        if (part_valid[i]) begin
+          read_entry <= read_entry + 2'd1;
+        end
+      end
+    end
+
+    assign part_word[i] = copy_stale[read_entry] ? {29'd0, ST_STALE, part_data[i][31:0]} : part_data[i];
+  end
 
   // ANSWER WIRE STAGE
   logic        answer_wire_valid;
@@ -49,9 +80,9 @@ module sde_res_merge
       east_data <= '0;
     end else begin
       west_valid <= part_valid[0] | part_valid[2] | answer_wire_valid;
-      west_data <= gate(part_valid[0], part_data[0]) | gate(part_valid[2], part_data[2]) | WORD_WIDTH'(answer_wire_word);
+      west_data <= gate(part_valid[0], part_word[0]) | gate(part_valid[2], part_word[2]) | WORD_WIDTH'(answer_wire_word);
       east_valid <= part_valid[1] | part_valid[3];
-      east_data <= gate(part_valid[1], part_data[1]) | gate(part_valid[3], part_data[3]);
+      east_data <= gate(part_valid[1], part_word[1]) | gate(part_valid[3], part_word[3]);
     end
   end
 
