@@ -222,44 +222,6 @@ module sde_dispatch
     end
   end
 
-  // COPY WINDOWS
-  // A row that starts in the slot of a job's row y - 3 while the copy still reads the band
-  // makes the job's result a STALE answer. Row starts up to the judgement are in stale_limit;
-  // the later ones are compared here. The copy's last band read is at the SRAM edge 115 after
-  // the take, and a new row's first write 10 edges after its first beat, so row starts up to
-  // COPY_REACH edges after the take count. row_start trails the beat by two edges, which puts
-  // the last compare at the timer value COPY_CLOSE.
-  localparam int COPY_REACH = 104;
-  localparam logic [TIMER_WIDTH-1:0] COPY_CLOSE = TIMER_WIDTH'(COPY_REACH + 2);
-
-  logic [3:0][3:0] copy_slot;
-  logic [3:0]      copy_hit;
-  logic [3:0]      slot_taken;
-
-  for (genvar i = 0; i < 4; i++) begin : g_copy
-    assign slot_taken[i] = row_start & (row_start_slot == (job_start[i] ? decided_slot : copy_slot[i]));
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      copy_slot <= '0;
-      copy_hit <= '0;
-      copy_closed <= '0;
-      copy_overwritten <= '0;
-    end else begin
-      for (int i = 0; i < 4; i++) begin
-        if (job_start[i]) begin
-          copy_slot[i] <= decided_slot;
-          copy_hit[i] <= slot_taken[i];
-        end else begin
-          copy_hit[i] <= copy_hit[i] | slot_taken[i];
-        end
-        copy_closed[i] <= since_last[i] == COPY_CLOSE;
-        copy_overwritten[i] <= copy_hit[i] | slot_taken[i];
-      end
-    end
-  end
-
   // JOB BUS
   // One chain serves all four instances, the first stage loading at the accepting edge.
   logic [JOB_WIDTH-1:0]                 job_word;
@@ -289,6 +251,56 @@ module sde_dispatch
 
   assign job_valid = stage_valid[JOB_DELAY-1];
   assign job_data = stage_data[JOB_DELAY-1];
+
+  // COPY WINDOWS
+  // A row that starts in the slot of a job's row y - 3 while the copy still reads the band
+  // makes the job's result a STALE answer. Row starts up to the judgement are in stale_limit;
+  // the later ones are compared here. The copy's last band read is at the SRAM edge 115 after
+  // the take, and a new row's first write 10 edges after its first beat, so row starts up to
+  // COPY_REACH edges after the take count. row_start trails the beat by two edges, which puts
+  // the last compare at the timer value COPY_CLOSE. The window opens from the job bus's first
+  // stage, one edge after the take, so that crn_valid stays off the compares.
+  localparam int COPY_REACH = 104;
+  localparam logic [TIMER_WIDTH-1:0] COPY_CLOSE = TIMER_WIDTH'(COPY_REACH + 2);
+
+  logic            row_start_last;     // row_start one edge earlier
+  logic [3:0]      row_start_last_slot;
+  logic [3:0]      job_slot;
+  logic [3:0][3:0] copy_slot;
+  logic [3:0]      copy_hit;
+  logic            first_hit;
+  logic [3:0]      slot_taken;
+
+  assign job_slot = stage_data[0][JOB_SLOT_LSB +: 4];
+  assign first_hit = (row_start_last & (row_start_last_slot == job_slot)) | (row_start & (row_start_slot == job_slot));
+
+  for (genvar i = 0; i < 4; i++) begin : g_copy
+    assign slot_taken[i] = row_start & (row_start_slot == copy_slot[i]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_start_last <= 1'b0;
+      row_start_last_slot <= '0;
+      copy_slot <= '0;
+      copy_hit <= '0;
+      copy_closed <= '0;
+      copy_overwritten <= '0;
+    end else begin
+      row_start_last <= row_start;
+      row_start_last_slot <= row_start_slot;
+      for (int i = 0; i < 4; i++) begin
+        if (stage_valid[0][i]) begin
+          copy_slot[i] <= job_slot;
+          copy_hit[i] <= first_hit;
+        end else begin
+          copy_hit[i] <= copy_hit[i] | slot_taken[i];
+        end
+        copy_closed[i] <= since_last[i] == COPY_CLOSE;
+        copy_overwritten[i] <= copy_hit[i] | slot_taken[i];
+      end
+    end
+  end
 
   // ANSWER QUEUE
   // Entries are clock gated. The entry at the write pointer is refreshed in every cycle and a
