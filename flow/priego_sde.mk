@@ -28,6 +28,8 @@ FLOORPLAN_COLUMN := 200
 # gives it that from the slowest net that repair leaves. With the buf_16
 # alone, 275 of 544 pins stayed over the limit on run r17's placement.
 FLOORPLAN_BLOCK_INPUT_REPEATERS := sg13g2_buf_4 sg13g2_buf_16
+# Rows in front of a partition's pins that its pin repeaters may take.
+FLOORPLAN_PIN_REPEATER_ROWS := 6
 
 # POWER GRID
 PDN_PIN_LAYERS := TopMetal2
@@ -71,8 +73,13 @@ CTS_PORT_DELAY_STEP := 0.1
 # Metal4 90 to 94 %. Every net that the stage's repair touched there was
 # routed again round the partitions (4.6 mm of guides for 1.3 mm before),
 # and the stage ended at -3.5 to -10.7 ns. With 0.15 held back on Metal2 it
-# ended at -0.27 ns, in a scratch run of the same placement.
-GRT_LAYER_ADJUSTMENTS := Metal2 0.15 Metal3 0.3 Metal4 0.05 Metal5 0.05
+# ended at -0.27 ns, in a scratch run of the same placement. With the pin
+# repeaters fixed in front of the pins (floorplan), the horizontal layers
+# were full where the column's wires enter the spine: the first global route
+# overflowed by one track on Metal5 in eight cells at x 1,152 um across the
+# spine, with 0.3 held back on Metal3. With 0.2 it routed without overflow
+# and the stage ended at -0.024 / +0.054 ns.
+GRT_LAYER_ADJUSTMENTS := Metal2 0.15 Metal3 0.2 Metal4 0.05 Metal5 0.05
 # After each repair only the cells that it added or resized are legalized
 # (flow/grt.tcl).
 GRT_LEGALIZE_REPAIRED := 1

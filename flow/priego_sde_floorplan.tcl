@@ -141,9 +141,66 @@ place_edge_pins $east_pins right [expr {$south_y + $partition_height}] $north_y 
 place_edge_pins $north_pins top $column_left $west_x {Metal2 Metal4}
 
 # PARTITION INPUT REPEATERS
-# Set in before placement, so that the global placer spreads them with the
-# rest: set in after it and legalized where they stood, they crowded the west
-# end of the spine, where most partition pins lie, and the first global route
-# overflowed.
+# Set in before placement. The one at each pin is fixed in the rows in front
+# of its pin, and the global placer spreads the others with the rest. Left
+# free, the placer drew the pin repeaters toward the load crossbar that
+# drives them: in run r22 those of u_corr2's load responses stood up to
+# 365 um from their pins, and 112 partition pins were over their slew limit
+# at slow after placement.
 source flow/block_views.tcl
 utl::info FLW 38 "[buffer_block_inputs $::env(FLOORPLAN_BLOCK_INPUT_REPEATERS) block_input] partition input pins given repeaters"
+
+# Each pin repeater, in the order of its pin along the edge, takes the place
+# nearest its pin in one of the rows just outside the halo, a row further
+# out counting as its height.
+set site [ord::microns_to_dbu $site_width]
+set row_step [ord::microns_to_dbu $row_height]
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+set row_origin [ord::microns_to_dbu $core_bottom]
+set site_origin [ord::microns_to_dbu $core_left]
+set at_pins {}
+foreach partition $partitions {
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match block_input_* [[$driver getInst] getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend at_pins [list $x $y [$driver getInst] $partition]
+      }
+    }
+  }
+}
+set next_free [dict create]
+foreach entry [lsort -integer -index 0 $at_pins] {
+  lassign $entry pin_x pin_y inst partition
+  set box [$partition getBBox]
+  set width [[$inst getMaster] getWidth]
+  set wanted [expr {$site_origin + int(floor(($pin_x - $width / 2 - $site_origin) / double($site))) * $site}]
+  set best {}
+  for {set step 0} {$step < $::env(FLOORPLAN_PIN_REPEATER_ROWS)} {incr step} {
+    if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+      set edge [expr {[$box yMin] - [ord::microns_to_dbu $halo]}]
+      set row_y [expr {$row_origin + int(floor(($edge - $row_origin) / double($row_step))) * $row_step - ($step + 1) * $row_step}]
+    } else {
+      set edge [expr {[$box yMax] + [ord::microns_to_dbu $halo]}]
+      set row_y [expr {$row_origin + int(ceil(($edge - $row_origin) / double($row_step))) * $row_step + $step * $row_step}]
+    }
+    set x [expr {max($wanted, [dict exists $next_free $row_y] ? [dict get $next_free $row_y] : $wanted)}]
+    set cost [expr {$x - $wanted + $step * $row_step}]
+    if {$best eq {} || $cost < [lindex $best 0]} {
+      set best [list $cost $x $row_y]
+    }
+  }
+  lassign $best cost x row_y
+  dict set next_free $row_y [expr {$x + $width}]
+  $inst setOrient [dict get $row_orient $row_y]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+}
+utl::info FLW 73 "[llength $at_pins] pin repeaters fixed in front of their pins"
