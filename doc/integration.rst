@@ -353,7 +353,7 @@ The top's flow reads the fast view without its slew limit up to detailed routing
 Partition input slew
 ~~~~~~~~~~~~~~~~~~~~
 
-Whatever drives a partition input must keep its transition at the pin within the limit of the partition's views: 0.070 ns at slow, 0.040 ns at typical and 0.025 ns at fast, with every input but ``clk`` in every instance. The limit is the drive that the partition was closed to, an ``sg13g2_buf_4`` at the pin with 50 um of wire (derivation in the plan, section Timing and power budgets). The partition's tables reach 1.6 ns, so a slower edge is timed correctly, but the partition is then used outside the drive it was signed off with. The top's flow now gives every partition input its own pair of repeaters, an ``sg13g2_buf_4`` and an ``sg13g2_buf_16``, set in at the floorplan and placed in the spine with the rest, and its ECO puts a further ``sg13g2_buf_16`` at every pin that extraction finds over the slow or the fast limit. The handed-off top (r17) predates them, and its pins reach 1.549 ns at slow (run records, ``pin_slew_r17.rst``). Each output drives the top's first buffer and its wire, which in r17 came to 6.0 to 42.9 fF against the 5 fF that the partition was closed with. The clock-to-output tables are indexed by load up to 300 fF, so that load is timed from the partition's own output buffer.
+Whatever drives a partition input must keep its transition at the pin within the limit of the partition's views: 0.070 ns at slow, 0.040 ns at typical and 0.025 ns at fast, with every input but ``clk`` in every instance. The limit is the drive that the partition was closed to, an ``sg13g2_buf_4`` at the pin with 50 um of wire (derivation in the plan, section Timing and power budgets). The partition's tables reach 1.6 ns, so a slower edge is timed correctly, but the partition is then used outside the drive it was signed off with. The top's flow gives every partition input its own pair of repeaters, set in at the floorplan: an ``sg13g2_buf_16`` fixed in one of the six rows in front of its pin, and an ``sg13g2_buf_4`` before it that is placed in the spine with the rest. Its ECO puts a further ``sg13g2_buf_16`` at every pin that extraction finds over the slow or the fast limit. The handed-off top (r17) predates them, and its pins reach 1.549 ns at slow (run records, ``pin_slew_r17.rst``). Each output drives the top's first buffer and its wire, which in r17 came to 6.0 to 42.9 fF against the 5 fF that the partition was closed with. The clock-to-output tables are indexed by load up to 300 fF, so that load is timed from the partition's own output buffer.
 
 Port constraints
 ----------------
@@ -492,7 +492,7 @@ Both levels are SIGNOFF PASS in the closing run of ``make signoff`` (fc6e6f5) an
      - the handed-off views (r17) are optimistic at inputs with slow edges, by up to 0.596 ns in setup at slow and 0.076 ns in hold at fast. The views of commit 97e1895 have transition tables and derated checks; against flat timing of r17 they are optimistic by up to 0.042 ns in setup at slow at 201 pin figures (0.02 ns allowed), mostly from the lumped clock pin capacitance and, at ``scan_out``, from a reference register 0.046 ns off flat timing's. They are not yet in a hand-off, and the top has not been rebuilt on them
      - run record "Slew limit and table models"
    * - partition input slew
-     - r17's top drives the partition inputs with up to 1.549 ns at slow, against the limit of 0.070 ns. The flow's repeaters meet the slow limit at placement (worst 0.045 ns), but no top built with them has yet passed its global route stage
+     - r17's top drives the partition inputs with up to 1.549 ns at slow, against the limit of 0.070 ns. r21's top, with repeaters placed with the rest, left 4 pins over the slow limit and 11 over the fast one. With each pin repeater fixed in front of its pin (c3df55b), placement leaves 5 pins over the slow limit, all ``scan_in``, and no top built that way has been routed yet
      - run record "Slew limit and table models"
    * - scan capture and test patterns
      - capture (``scan_en`` low, ``test_mode`` high) is not timed in any mode, and no test patterns or fault coverage exist

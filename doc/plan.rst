@@ -370,6 +370,6 @@ Up to r12 the middle gap between banks 3 and 4 was 35.46 um, one row between the
 RTL freeze
 ----------
 
-The RTL is frozen at commit be3b836, whose change (sizes above a word write all four byte lanes) came from the structure check, which found ``hsize[2]`` unread. After the freeze an RTL change needs a reason from a report, a review or a failing test. The bench reaches 99.7 % of lines and 99.0 % of branches in the partition and 99.8 % and 98.5 % at the top, and coverage runs in CI from the freeze on.
+The RTL is frozen at commit be3b836, whose change (sizes above a word write all four byte lanes) came from the structure check, which found ``hsize[2]`` unread. After the freeze an RTL change needs a reason from a report, a review or a failing test. The top's RTL has changed once since, at commits 9318a4d and e986f56, for a failing test: a corner whose band a new row can reach during its copy is answered STALE (bench run ``row_overwrite``, which fails on the frozen RTL). The partition's RTL is as frozen. The bench reaches 99.7 % of lines and 99.0 % of branches in the partition and 99.8 % and 98.5 % at the top, and coverage runs in CI from the freeze on.
 
 At the freeze the die is 3,392.16 x 2,245.32 um, 7,616,485 um2, as the partitions' starting utilization (52 % planned, 53.3 % measured) and the floorplan above give it.

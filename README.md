@@ -8,15 +8,15 @@ The top after detailed routing, ECO and fill (run r17). The band buffer's eight 
 
 ## Targets and results
 
-Each row names the run and the commit its figure comes from. The RTL is frozen at be3b836, and the function's figures are from that RTL. The closing run is one `make signoff SIGNOFF_ARGS=--record` from a clean clone of fc6e6f5, with an empty home folder; its build folder held run r17's databases, and every stage reported its inputs unchanged (partition: r16's databases, rebuilt byte for byte; top: r17). It ended `make signoff: PASS` (runs/r17_top.rst, `runs/make_signoff_fc6e6f5.txt`).
+Each row names the run and the commit its figure comes from. The RTL was frozen at be3b836, and the signed-off figures are from that RTL. The top's RTL has changed since (9318a4d and e986f56, below under Open), and the function rows that name e986f56 come from sign-off's function checks on it. The closing run is one `make signoff SIGNOFF_ARGS=--record` from a clean clone of fc6e6f5, with an empty home folder; its build folder held run r17's databases, and every stage reported its inputs unchanged (partition: r16's databases, rebuilt byte for byte; top: r17). It ended `make signoff: PASS` (runs/r17_top.rst, `runs/make_signoff_fc6e6f5.txt`).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | lanes per instance | 8 to 16 | 8 | bench `workload`, be3b836 |
-| block cycles per corner x lanes | at most 1,200 | 132 x 8 = 1,056 | bench `workload`, closing run |
-| latency less 4,160 / lanes | at most 380 | 852 - 520 = 332 | bench `workload`, closing run |
-| latency, one value for every corner | fixed | 852 cycles | bench, every run, closing run |
-| line and branch coverage | 90 % | partition 99.7 / 99.0 %, top 99.8 / 98.5 % | signoff coverage, closing run |
+| block cycles per corner x lanes | at most 1,200 | 132 x 8 = 1,056 | bench `workload`, closing run; the same on e986f56 |
+| latency less 4,160 / lanes | at most 380 | 852 - 520 = 332 | bench `workload`, closing run; the same on e986f56 |
+| latency, one value for every corner | fixed | 852 cycles | bench, every run, closing run; the same on e986f56, `row_overwrite` among the runs |
+| line and branch coverage | 90 % | partition 99.7 / 99.0 %, top 99.8 / 98.5 % (e986f56: top 99.8 / 98.6 %) | signoff coverage, closing run; e986f56 |
 | partition sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock not applicable in the clone, which has no lock beside it; `signoff lock` passes in the project); 30 checks with lock and record beside the lock, and `--release` PASS | closing run, fc6e6f5 (r16's databases); release 1.0.1, df239cf |
 | partition setup, slow / hold, fast, at sign-off | at least 0 | +0.453 / +0.020 ns | closing run, fc6e6f5 |
 | partition IR drop, power | 1.5 % | 0.17 %, 47.49 mW | closing run, fc6e6f5 |
@@ -24,7 +24,7 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 | top outline ratio | about 1.5 | 3,392.16 x 2,245.32 um (7,616,485 um2), 1.51 | check_floorplan, closing run |
 | plain channel | at most 30 um | 29.76 um | check_floorplan, closing run |
 | partition cells (planned 18,000) | 1.5 x 36,000 | 31,297 synthesized | signoff size, closing run |
-| top cells (planned 13,000) | 1.5 x 26,000 | 10,190 synthesized | signoff size, closing run |
+| top cells (planned 13,000) | 1.5 x 26,000 | 10,190 synthesized; e986f56: 10,423 without mapping's buffers (flow report, sign-off's size check not run) | signoff size, closing run; `build/priego_sde/reports/synth_units.txt`, e986f56 |
 | top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock not applicable in the clone, as above); 31 checks with lock and record beside the lock, and `--release` PASS | closing run, fc6e6f5 (r17's databases); release 1.0.1, df239cf |
 | top setup, slow / hold, fast, at sign-off | at least 0 | +0.194 / +0.100 ns (r12: +0.326 / -0.041 ns) | closing run, fc6e6f5 |
 | top electrical (slew, load, fanout) and clock slew | signoff | all within their limits; clock pin slew 48.5 ps | closing run, fc6e6f5 |
@@ -48,7 +48,7 @@ Each row names the run and the commit its figure comes from. The RTL is frozen a
 
 ## Closed and open
 
-The design is signed off at release 1.0.1, and the work after it (below, under Open) is not yet rebuilt into a release. Release 1.0.1 is commit df239cf, tagged `v1.0.1` (`runs/release_1.0.1.rst`). From a clean checkout beside the lock, `make signoff` ended `make signoff: PASS` in 2,902 s: both levels SIGNOFF PASS and every own check passing. `signoff run --release` then passed at both levels: the top with 31 checks, the partition with 30. The hand-off, `make handoff RUN=r17` on the same checkout, holds 43 files and comes from run r17.
+The design is signed off at release 1.0.1, and the work after it (below, under Open) is not yet rebuilt into a release. Since e986f56 the top's RTL on main differs from the signed-off one: a corner whose band a new row can reach during its copy is answered STALE. No top with that RTL has been routed yet, so main's top is not signed off. Release 1.0.1 is commit df239cf, tagged `v1.0.1` (`runs/release_1.0.1.rst`). From a clean checkout beside the lock, `make signoff` ended `make signoff: PASS` in 2,902 s: both levels SIGNOFF PASS and every own check passing. `signoff run --release` then passed at both levels: the top with 31 checks, the partition with 30. The hand-off, `make handoff RUN=r17` on the same checkout, holds 43 files and comes from run r17.
 
 Release 1.0.1 carries release 1.0's design and figures unchanged. Release 1.0 is commit 4e5b185, tagged `v1.0` (`runs/release_1.0.rst`). Its top ended SIGNOFF OPEN on its mutants (25 of 30), because sign-off's proof that sets aside one mutant ran out at its fixed 38 s CPU limit while all 15 cores were busy. Release 1.0.1 changes only two things: the top's sign-off in `make signoff` runs on 8 cores, and the pending row says why.
 
@@ -63,7 +63,7 @@ So the release's figures also stood for main up to 64821d8. The commits after th
 Closed:
 
 - the specification (`doc/plan.rst`, `doc/interface.rst`) and its review (`doc/design_review.rst`, each finding with its test or run and its result in the closing run, which the release run on df239cf passed again);
-- the reference model, and the RTL at both levels (frozen at be3b836);
+- the reference model, and the partition's RTL (frozen at be3b836);
 - the top-level testbench with coverage in CI;
 - constraints for both modes at both levels;
 - the four-state reset simulation and the scan shift simulation;
@@ -76,6 +76,10 @@ Closed:
 
 Open:
 
+- The top's RTL changed after the freeze, and its layout is open. The interface note had said that a new row could not overwrite a band being copied. Rows that end early can bring two row starts within a few edges of a take, and the new row's first words then reached the band before the copy read it, so the corner came back MATCHED from mixed rows. The pixel writer now reports each row start with its slot, the dispatcher compares row starts against each job's band until 104 edges after the take, and the result merge answers such a corner STALE (9318a4d, e986f56; rule under "Corner port" in `doc/interface.rst`). The bench run `row_overwrite` gives the failing sequence and eleven more trials on all four instances; it fails on the frozen RTL and passes on e986f56, as do the other bench runs and the four-state reset simulation. Sign-off's function checks on e986f56 pass lock, design, bench and coverage, with the top's mutants OPEN under the `tool:` row (below). The layouts since (`runs/r22_top.rst`):
+  - r22 (9318a4d) and r23 (e986f56) were stopped in detailed routing: r22 on the take's select in the window compares (-1.180 ns at the global route stage), r23 at -5.929 ns after the global placer had drawn the pin repeaters toward the load crossbar (112 partition pins over the slow limit at placement);
+  - the floorplan now fixes each partition input's `sg13g2_buf_16` in the rows in front of its pin, and the top holds back 0.2 of Metal3 in place of 0.3 (c3df55b). At placement 5 pins are over the slow limit, all `scan_in`, and the global route stage ended at -0.024 / +0.054 ns with no overflow;
+  - r24, on c3df55b (8 threads), was still in detailed routing when this was written: 27 violations after 30 iterations, all in one spot of the load crossbar in the column (x 818 to 848 um, y 1,181 to 1,189 um), where r21 had reached 0 in 4,097 s. Its ECO, sign-off, flat timing and model check are not run.
 - Release 1.1 is not made. Since the release, the partition's views carry a slew limit on every input and transition tables with derated checks (97e1895), flat timing checks every partition input pin against the limit (7a8ddb8), the model check joins `make own-checks` at 0.02 ns (1429993), and the top's views are made the same way with their own check in `make handoff` (76f8924). The partition's databases were rebuilt byte for byte each time. The top gets a pair of repeaters at every partition input, set in at the floorplan (f105387). Run r18 on that flow stopped in its global route stage at -10.686 ns. The causes and the changes since are in `runs/r19_top.rst`:
   - the column's vertical layers were full where it meets the spine, so nets that repair touched were routed round the partitions: the top now holds back 0.15 of Metal2 in place of 0.3 (744e324);
   - legalizing all cells after each repair moved 600 to 1,400 of them by more than 10 um: at the top only the cells that repair added or resized are now legalized (3d87fb3), and a scratch copy of the stage ended at -0.009 / +0.011 ns;
