@@ -69,5 +69,6 @@ Detailed routing went from 9,816 violations after the first iteration to 48 afte
 What is left
 ------------
 
+- A scratch try on c3df55b (6 threads) padded every load crossbar cell by one site on its right in each legalization. The spot's density after the clock tree stage fell from 96 % to 84 %, and the clock tree stage read -0.178 / +0.030 ns, but the global route stage's incremental route after ``repair_design`` stopped on congestion (GRT-0232). It is not in the flow.
 - Route r24's spot: spread the crossbar's select logic where the column meets the spine (padding or a partial blockage there), or hold back more of Metal3 again with the overflow that this caused mended another way; judge either at the global route stage and by the cell density of that spot.
 - Then the ECO, sign-off of both levels, flat timing across the four contexts and the model check on the new top, as in ``r19_top.rst``: the removal check of ``hresetn`` at fast (-0.003 ns in r21), the ``scan_in`` pins that placement still leaves over the slow limit, and ``record`` to renew.
