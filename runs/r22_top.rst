@@ -64,7 +64,7 @@ Run r24
 
 Run r24 is the top on c3df55b (8 threads), taken over from the scratch build of the last row above, whose stages up to the global route stage reported their inputs unchanged. The partition is r16's, rebuilt byte for byte (final netlist ``af9bb1fd643d``), and its own sign-off in the same checkout passed (SIGNOFF PASS, 30 checks, ``-j 6``).
 
-Detailed routing went from 9,816 violations after the first iteration to 48 after the 16th, and then stayed at 27 from the 22nd to the 32nd, about five minutes an iteration. All 27 lie in one spot of the column, x 818 to 848 um and y 1,181 to 1,189 um, just north of the spine: Metal2 shorts and spacing between load crossbar nets. The cells there fill 95 % of the area (80 cells in 46 x 18 um, most of them ``sg13g2_nand2_1``, ``sg13g2_o21ai_1`` and ``sg13g2_buf_1`` of the crossbar's select logic), where the placement density is 0.62. r21 had reached 0 violations in 4,097 s with 0.3 of Metal3 held back. The run was still routing when this record was written, so its ECO, sign-off, flat timing and model check were not run.
+Detailed routing went from 9,816 violations after the first iteration to 48 after the 16th, stayed at 27 from the 22nd to the 34th and came down to 16 by the 39th, where it still stood at the 43rd, about five minutes an iteration (5 h 40 min in all). All 27 lay in one spot of the column, x 818 to 848 um and y 1,181 to 1,189 um, just north of the spine: Metal2 shorts and spacing between load crossbar nets. The cells there fill 95 % of the area (80 cells in 46 x 18 um, most of them ``sg13g2_nand2_1``, ``sg13g2_o21ai_1`` and ``sg13g2_buf_1`` of the crossbar's select logic), where the placement density is 0.62. r21 had reached 0 violations in 4,097 s with 0.3 of Metal3 held back. The run was still routing at iteration 43 when the work stopped, which ended it, so its ECO, sign-off, flat timing and model check were not run.
 
 What is left
 ------------

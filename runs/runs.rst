@@ -363,7 +363,7 @@ Setup figures are from the slow corner (1.08 V, 125 C) at 8.333 ns with 250 ps o
    * - r24
      - c3df55b
      - priego_sde, pin repeaters fixed in front of their pins, Metal3 held back by 0.2
-     - detailed routing, 27 violations in one spot after 32 iterations, when the record was written
+     - stopped in detailed routing: 16 violations in one spot of the load crossbar at iteration 43
      - -0.024 (global route stage, flow)
      - -0.02
      - +0.054 (fast, flow)

@@ -79,7 +79,7 @@ Open:
 - The top's RTL changed after the freeze, and its layout is open. The interface note had said that a new row could not overwrite a band being copied. Rows that end early can bring two row starts within a few edges of a take, and the new row's first words then reached the band before the copy read it, so the corner came back MATCHED from mixed rows. The pixel writer now reports each row start with its slot, the dispatcher compares row starts against each job's band until 104 edges after the take, and the result merge answers such a corner STALE (9318a4d, e986f56; rule under "Corner port" in `doc/interface.rst`). The bench run `row_overwrite` gives the failing sequence and eleven more trials on all four instances; it fails on the frozen RTL and passes on e986f56, as do the other bench runs and the four-state reset simulation. Sign-off's function checks on e986f56 pass lock, design, bench and coverage, with the top's mutants OPEN under the `tool:` row (below). The layouts since (`runs/r22_top.rst`):
   - r22 (9318a4d) and r23 (e986f56) were stopped in detailed routing: r22 on the take's select in the window compares (-1.180 ns at the global route stage), r23 at -5.929 ns after the global placer had drawn the pin repeaters toward the load crossbar (112 partition pins over the slow limit at placement);
   - the floorplan now fixes each partition input's `sg13g2_buf_16` in the rows in front of its pin, and the top holds back 0.2 of Metal3 in place of 0.3 (c3df55b). At placement 5 pins are over the slow limit, all `scan_in`, and the global route stage ended at -0.024 / +0.054 ns with no overflow;
-  - r24, on c3df55b (8 threads), was still in detailed routing when this was written: 27 violations after 30 iterations, all in one spot of the load crossbar in the column (x 818 to 848 um, y 1,181 to 1,189 um), where r21 had reached 0 in 4,097 s. Its ECO, sign-off, flat timing and model check are not run.
+  - r24, on c3df55b (8 threads), was stopped in detailed routing at iteration 43 with 16 violations, all in one spot of the load crossbar in the column (x 818 to 848 um, y 1,181 to 1,189 um), where the cells fill 95 % of the area after the clock tree stage; r21 had reached 0 in 4,097 s. Its ECO, sign-off, flat timing and model check were not run. Spreading that spot is the next step (`runs/r22_top.rst`).
 - Release 1.1 is not made. Since the release, the partition's views carry a slew limit on every input and transition tables with derated checks (97e1895), flat timing checks every partition input pin against the limit (7a8ddb8), the model check joins `make own-checks` at 0.02 ns (1429993), and the top's views are made the same way with their own check in `make handoff` (76f8924). The partition's databases were rebuilt byte for byte each time. The top gets a pair of repeaters at every partition input, set in at the floorplan (f105387). Run r18 on that flow stopped in its global route stage at -10.686 ns. The causes and the changes since are in `runs/r19_top.rst`:
   - the column's vertical layers were full where it meets the spine, so nets that repair touched were routed round the partitions: the top now holds back 0.15 of Metal2 in place of 0.3 (744e324);
   - legalizing all cells after each repair moved 600 to 1,400 of them by more than 10 um: at the top only the cells that repair added or resized are now legalized (3d87fb3), and a scratch copy of the stage ended at -0.009 / +0.011 ns;
