@@ -182,15 +182,18 @@ foreach entry [lsort -integer -index 0 $at_pins] {
   set box [$partition getBBox]
   set width [[$inst getMaster] getWidth]
   set wanted [expr {$site_origin + int(floor(($pin_x - $width / 2 - $site_origin) / double($site))) * $site}]
+  if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+    set edge [expr {[$box yMin] - [ord::microns_to_dbu $halo]}]
+    set first_row [expr {$row_origin + int(floor(($edge - $row_origin) / double($row_step))) * $row_step - $row_step}]
+    set outward -1
+  } else {
+    set edge [expr {[$box yMax] + [ord::microns_to_dbu $halo]}]
+    set first_row [expr {$row_origin + int(ceil(($edge - $row_origin) / double($row_step))) * $row_step}]
+    set outward 1
+  }
   set best {}
   for {set step 0} {$step < $::env(FLOORPLAN_PIN_REPEATER_ROWS)} {incr step} {
-    if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
-      set edge [expr {[$box yMin] - [ord::microns_to_dbu $halo]}]
-      set row_y [expr {$row_origin + int(floor(($edge - $row_origin) / double($row_step))) * $row_step - ($step + 1) * $row_step}]
-    } else {
-      set edge [expr {[$box yMax] + [ord::microns_to_dbu $halo]}]
-      set row_y [expr {$row_origin + int(ceil(($edge - $row_origin) / double($row_step))) * $row_step + $step * $row_step}]
-    }
+    set row_y [expr {$first_row + $outward * $step * $row_step}]
     set x [expr {max($wanted, [dict exists $next_free $row_y] ? [dict get $next_free $row_y] : $wanted)}]
     set cost [expr {$x - $wanted + $step * $row_step}]
     if {$best eq {} || $cost < [lindex $best 0]} {
