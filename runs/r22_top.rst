@@ -66,6 +66,8 @@ Run r24 is the top on c3df55b (8 threads), taken over from the scratch build of 
 
 Detailed routing went from 9,816 violations after the first iteration to 48 after the 16th, stayed at 27 from the 22nd to the 34th and came down to 16 by the 39th, where it still stood at the 43rd, about five minutes an iteration (5 h 40 min in all). All 27 lay in one spot of the column, x 818 to 848 um and y 1,181 to 1,189 um, just north of the spine: Metal2 shorts and spacing between load crossbar nets. The cells there fill 95 % of the area (80 cells in 46 x 18 um, most of them ``sg13g2_nand2_1``, ``sg13g2_o21ai_1`` and ``sg13g2_buf_1`` of the crossbar's select logic), where the placement density is 0.62. r21 had reached 0 violations in 4,097 s with 0.3 of Metal3 held back. The run was still routing at iteration 43 when the work stopped, which ended it, so its ECO, sign-off, flat timing and model check were not run.
 
+r24's placement is ``priego_sde_place_r24.png`` and its congestion map at the end of the global route stage ``priego_sde_grt_congestion_r24.png``, written by the flow; the spot lies at the north edge of the column-spine junction, the hottest part of the map.
+
 What is left
 ------------
 
