@@ -8,7 +8,26 @@ set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 # GLOBAL PLACEMENT
 # Routability-driven only. Timing-driven placement stays off on this kit
 # with scan flops.
-global_placement -routability_driven -density $::env(PLACE_DENSITY)
+# A level may pad every cell by PLACE_PADDING sites on its right in the
+# global placement alone. Legalization sees the cells unpadded, which leaves
+# room among them for what the clock tree stage adds.
+set padding [expr {[info exists ::env(PLACE_PADDING)] ? [list -pad_right $::env(PLACE_PADDING)] : {}}]
+# A level may also give blockages that stand in the global placement alone
+# (PLACE_GPL_BLOCKAGES: x0 y0 x1 y1 in um and the highest placement density
+# allowed there in percent, 0 for none, for each blockage).
+set gpl_blockages {}
+if {[info exists ::env(PLACE_GPL_BLOCKAGES)]} {
+  foreach {x0 y0 x1 y1 density} $::env(PLACE_GPL_BLOCKAGES) {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+    $blockage setMaxDensity $density
+    lappend gpl_blockages $blockage
+  }
+}
+global_placement -routability_driven -density $::env(PLACE_DENSITY) {*}$padding
+foreach blockage $gpl_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # LEVEL PLACEMENT STEPS
 if {[file exists flow/${level}_place.tcl]} {

@@ -48,6 +48,23 @@ ROUTE_WIRE_CAP_SCALE := 1.3
 
 # PLACEMENT
 PLACE_DENSITY := 0.62
+# Room for the clock tree stage where the top column meets the spine
+# (x 809 to 1,009 um, y 1,032 to 1,213 um). After run r24's placement the
+# load crossbar and its neighbours filled 73 % of the cell area there
+# (target 62 %): the global placer had put 176 cells in the pin room of the
+# middle gap, which the placement step then moved to the column's edge at
+# their height, beside this spot. The clock tree stage added 5,400 um2 more
+# (the crossbar's gated trees, port delay buffers, dummy loads), and its
+# legalization pushed the crossbar's select logic north up to 57 um, into a
+# spot at x 818 to 848, y 1,181 to 1,189 um that it left 96 % full; detailed
+# routing still had 16 violations there after 43 iterations. So the global
+# placement alone pads every cell by one site, keeps cells out of the pin
+# room, and holds the junction at a placement density of 80 %, which the
+# placer takes as a fifth of its area already filled. In a scratch run of
+# this flow at 8 threads the junction read 52 % after placement, 68 % after
+# the tree and 76 % at the global route stage, and that spot 69 %.
+PLACE_PADDING := 1
+PLACE_GPL_BLOCKAGES := 9.60 1072.08 129.60 1168.02 0 809.08 1031.94 1009.44 1213.38 80
 PLACE_SCAN_PORTS := 16:clk 17:clk 18:clk 19:hclk
 
 # CLOCK TREE
