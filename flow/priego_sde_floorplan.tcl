@@ -150,6 +150,26 @@ place_edge_pins $north_pins top $column_left $west_x {Metal2 Metal4}
 source flow/block_views.tcl
 utl::info FLW 38 "[buffer_block_inputs $::env(FLOORPLAN_BLOCK_INPUT_REPEATERS) block_input] partition input pins given repeaters"
 
+# The rows are cut at the macros' halos first: cut_rows leaves whole any row
+# that holds a placed cell (ODB-0386). Cut after the repeaters were fixed,
+# the twelve rows that hold them ran on across the third and fourth banks,
+# and so did their rails (run r25: a VDD to VSS short on Via4 over the
+# fourth bank, and 14,991 faults at the banks' edges in sign-off's LVS).
+cut_rows -halo_width_x $halo -halo_width_y $halo
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < [$box xMax] && [$row_box xMax] > [$box xMin] &&
+        [$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+      utl::error FLW 75 "row [$row getName] runs across [$inst getName]"
+    }
+  }
+}
+
 # Each pin repeater, in the order of its pin along the edge, takes the place
 # nearest its pin in one of the rows just outside the halo, a row further
 # out counting as its height.
