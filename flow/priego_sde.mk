@@ -60,9 +60,9 @@ PLACE_DENSITY := 0.62
 # routing still had 16 violations there after 43 iterations. So the global
 # placement alone pads every cell by one site, keeps cells out of the pin
 # room, and holds the junction at a placement density of 80 %, which the
-# placer takes as a fifth of its area already filled. In a scratch run of
-# this flow at 8 threads the junction read 52 % after placement, 68 % after
-# the tree and 76 % at the global route stage, and that spot 69 %.
+# placer takes as a fifth of its area already filled. In run r26 the
+# junction read 52 % after placement, 65 % after the tree and 73 % at the
+# global route stage, and that spot 25 %; detailed routing ended clean.
 PLACE_PADDING := 1
 PLACE_GPL_BLOCKAGES := 9.60 1072.08 129.60 1168.02 0 809.08 1031.94 1009.44 1213.38 80
 PLACE_SCAN_PORTS := 16:clk 17:clk 18:clk 19:hclk

@@ -3,21 +3,21 @@ priego_sde,bench_corner_interval_cycles,132
 priego_sde,bench_cycles,35188
 priego_sde,bench_lanes,8
 priego_sde,bench_latency_cycles,852
-priego_sde,cell_area_um2,473355
+priego_sde,cell_area_um2,519417
 priego_sde,core_area_um2,7.52238e+06
 priego_sde,corner_interval_times_lanes,1056
 priego_sde,die_area_um2,7.61648e+06
 priego_sde,excepted_endpoints,474
 priego_sde,exceptions,14
-priego_sde,hold_slack_ns,0.10038
+priego_sde,hold_slack_ns,0.00327
 priego_sde,latency_less_correlation,332
 priego_sde,max_delays_ns,8.333
 priego_sde,period_ns,8.333
-priego_sde,power_mw,239.585
-priego_sde,setup_slack_ns,0.194487
-priego_sde,synth_cells,10190
-priego_sde,timed_endpoints,26751
-priego_sde,wire_length_um,2.30096e+06
+priego_sde,power_mw,242.128
+priego_sde,setup_slack_ns,0.360767
+priego_sde,synth_cells,10497
+priego_sde,timed_endpoints,27177
+priego_sde,wire_length_um,2.30659e+06
 sde_correlator,bench_corner_interval_cycles,132
 sde_correlator,bench_cycles,35188
 sde_correlator,bench_lanes,8
