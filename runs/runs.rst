@@ -393,4 +393,4 @@ Setup figures are from the slow corner (1.08 V, 125 C) at 8.333 ns with 250 ps o
      - pass
      - 3,392.16 x 2,245.32
      - 10,423
-Records: ``r1_first_synthesis.rst`` (cell counts against the plan and the choice of 8 lanes), ``r2_placement.rst`` (outlines, placed timing at both levels), ``r3_rtl_paths.rst`` (the partition's long paths cut in the RTL) ``r4_partition_cts_grt.rst`` (the partition's clock tree and global route) ``r5_two_cycle_paths.rst`` (two more paths over two cycles, the partition again through global route) ``r6_routing.rst`` (the partition routed, the top's first global route) ``r7_top_routing.rst`` (the partition signed off, the top routed in r7 and again in r8 with its whole sign-off run) ``r9_top_closure.rst`` (the causes of r8's misses, runs r9 to r12, the release run of ``make signoff`` and the strict antenna deck; r10 and r11 stopped in detailed routing and have no row) ``r13_top.rst`` (rail via stacks, hold on extracted values, and the port-net fault that r13 showed, with its worst path in ``r13_top_paths.txt`` and its routed layout in ``priego_sde_final_r13.png``), ``r14_top.rst`` (the pin gap, the cause of DRT-1010 and the ECO that keeps the router's wires, the partition budgets revised from flat timing and closed again in r15 and r16, the antenna diodes under the partition's pins, and the clock spread; its congestion map is ``priego_sde_grt_congestion_r14.png``) and ``r17_top.rst`` (the top on the revised partition with balanced partition clocks, the ECO on extracted values and its four attempts, the partition inputs held to their budgets, flat timing with every port within budget in ``r17_ports.rst`` and ``r17_ports.csv``, the timing model against flat timing, and the closing run) ``release_1.0.rst`` (the release run of ``make signoff`` on 4e5b185, the partition's ``signoff run --release`` and the hand-off) and ``release_1.0.1.rst`` (the release run on df239cf with the top's sign-off on 8 cores, ``signoff run --release`` at both levels and the hand-off). The partition's placed layout ``sde_correlator_place.png``, congestion map ``sde_correlator_grt_congestion.png`` and worst paths ``sde_correlator_place_paths.txt`` and ``sde_correlator_grt_paths.txt`` are from r5; the top's ``priego_sde_place.png`` and ``priego_sde_place_paths.txt`` are from r5 too. From r6: the top's first global-route congestion map ``priego_sde_grt_congestion_r6.png``. From r16: the routed partition ``sde_correlator_final.png`` (written by the flow's final stage; its small copy is still r7's) and its worst paths at sign-off ``sde_correlator_signoff_paths.txt`` (written by ``scripts/path_excerpt.py``; the closing run gave the same paths). From r17: the routed top ``priego_sde_final.png`` (and its small copy, both written by the flow's final stage), its global-route congestion map ``priego_sde_grt_congestion.png`` (no overflow) and its worst paths at sign-off in the closing run ``priego_sde_signoff_paths.txt``. From the release run of 6145aee: ``make_signoff_6145aee.txt``; from the closing run of fc6e6f5: ``make_signoff_fc6e6f5.txt``; from the release run of 4e5b185: ``make_signoff_4e5b185.txt``; from the release run of df239cf: ``make_signoff_df239cf.txt``; from the run on 457f497, after the flow tidy: ``make_signoff_457f497.txt``. ``pin_slew_r17.rst`` (the slew at every partition input of r17), ``top_model_r17.rst`` (the top's table views on r17's database), ``mutants_top_1.1.rst`` (the top's surviving mutants under signoff 1.6d), ``slew_limit_models.rst`` (the slew limit, the partition's table views against flat timing, the repeaters and run r18) ``r19_top.rst`` (the cause of r18's global route stage and its mends, runs r19 to r21, flat timing, the model check and sign-off on r21) and ``r22_top.rst`` (rows that end early and the top RTL that answers such corners STALE, runs r22 to r26, the pin repeaters fixed in front of their pins, the room for the clock tree stage and the rows over two banks; from r26: the routed top ``priego_sde_final_r26.png`` and its congestion map at the end of the global route stage ``priego_sde_grt_congestion_r26.png``, both written by the flow, the excerpt of its sign-off and own checks ``r26_signoff_excerpt.txt`` and its flat timing table ``r26_ports.rst``, written by ``scripts/flat_timing.tcl``; r24's placement ``priego_sde_place_r24.png`` and congestion map ``priego_sde_grt_congestion_r24.png``). From r21: the excerpt of its sign-off, flat timing and model check ``r21_signoff_excerpt.txt``, its worst paths at sign-off ``priego_sde_signoff_paths_r21.txt``, the routed top ``priego_sde_final_r21.png`` and its congestion map at the end of the global route stage ``priego_sde_grt_congestion_r21.png``. From r18: the worst setup path at the end of its global route stage ``priego_sde_grt_paths_r18.txt``, the placed top ``priego_sde_place_r18.png`` and the congestion map at the end of its global route stage ``priego_sde_grt_congestion_r18.png`` (written by a scratch run of the same commit at 6 threads, whose global route figures equal r18's).
+Records: ``r1_first_synthesis.rst`` (cell counts against the plan and the choice of 8 lanes), ``r2_placement.rst`` (outlines, placed timing at both levels), ``r3_rtl_paths.rst`` (the partition's long paths cut in the RTL) ``r4_partition_cts_grt.rst`` (the partition's clock tree and global route) ``r5_two_cycle_paths.rst`` (two more paths over two cycles, the partition again through global route) ``r6_routing.rst`` (the partition routed, the top's first global route) ``r7_top_routing.rst`` (the partition signed off, the top routed in r7 and again in r8 with its whole sign-off run) ``r9_top_closure.rst`` (the causes of r8's misses, runs r9 to r12, the release run of ``make signoff`` and the strict antenna deck; r10 and r11 stopped in detailed routing and have no row) ``r13_top.rst`` (rail via stacks, hold on extracted values, and the port-net fault that r13 showed, with its worst path in ``r13_top_paths.txt`` and its routed layout in ``priego_sde_final_r13.png``), ``r14_top.rst`` (the pin gap, the cause of DRT-1010 and the ECO that keeps the router's wires, the partition budgets revised from flat timing and closed again in r15 and r16, the antenna diodes under the partition's pins, and the clock spread; its congestion map is ``priego_sde_grt_congestion_r14.png``) and ``r17_top.rst`` (the top on the revised partition with balanced partition clocks, the ECO on extracted values and its four attempts, the partition inputs held to their budgets, flat timing with every port within budget in ``r17_ports.rst`` and ``r17_ports.csv``, the timing model against flat timing, and the closing run) ``release_1.0.rst`` (the release run of ``make signoff`` on 4e5b185, the partition's ``signoff run --release`` and the hand-off) and ``release_1.0.1.rst`` (the release run on df239cf with the top's sign-off on 8 cores, ``signoff run --release`` at both levels and the hand-off). The partition's placed layout ``sde_correlator_place.png``, congestion map ``sde_correlator_grt_congestion.png`` and worst paths ``sde_correlator_place_paths.txt`` and ``sde_correlator_grt_paths.txt`` are from r5; the top's ``priego_sde_place.png`` and ``priego_sde_place_paths.txt`` are from r5 too. From r6: the top's first global-route congestion map ``priego_sde_grt_congestion_r6.png``. From r16: the routed partition ``sde_correlator_final.png`` (written by the flow's final stage; its small copy is still r7's) and its worst paths at sign-off ``sde_correlator_signoff_paths.txt`` (written by ``scripts/path_excerpt.py``; the closing run gave the same paths). From r17: the routed top ``priego_sde_final.png`` (and its small copy, both written by the flow's final stage), its global-route congestion map ``priego_sde_grt_congestion.png`` (no overflow) and its worst paths at sign-off in the closing run ``priego_sde_signoff_paths.txt``. From the release run of 6145aee: ``make_signoff_6145aee.txt``; from the closing run of fc6e6f5: ``make_signoff_fc6e6f5.txt``; from the release run of 4e5b185: ``make_signoff_4e5b185.txt``; from the release run of df239cf: ``make_signoff_df239cf.txt``; from the run on 457f497, after the flow tidy: ``make_signoff_457f497.txt``. ``pin_slew_r17.rst`` (the slew at every partition input of r17), ``top_model_r17.rst`` (the top's table views on r17's database), ``mutants_top_1.1.rst`` (the top's surviving mutants under signoff 1.6d), ``slew_limit_models.rst`` (the slew limit, the partition's table views against flat timing, the repeaters and run r18) ``r19_top.rst`` (the cause of r18's global route stage and its mends, runs r19 to r21, flat timing, the model check and sign-off on r21) and ``r22_top.rst`` (rows that end early and the top RTL that answers such corners STALE, runs r22 to r26, the pin repeaters fixed in front of their pins, the room for the clock tree stage and the rows over two banks; from r26: the routed top ``priego_sde_final_r26.png`` and its congestion map at the end of the global route stage ``priego_sde_grt_congestion_r26.png``, both written by the flow, the excerpt of its sign-off and own checks ``r26_signoff_excerpt.txt``, its worst paths at sign-off ``priego_sde_signoff_paths_r26.txt`` (written by ``scripts/path_excerpt.py``) and its flat timing table ``r26_ports.rst``, written by ``scripts/flat_timing.tcl``; r24's placement ``priego_sde_place_r24.png`` and congestion map ``priego_sde_grt_congestion_r24.png``). From r21: the excerpt of its sign-off, flat timing and model check ``r21_signoff_excerpt.txt``, its worst paths at sign-off ``priego_sde_signoff_paths_r21.txt``, the routed top ``priego_sde_final_r21.png`` and its congestion map at the end of the global route stage ``priego_sde_grt_congestion_r21.png``. From r18: the worst setup path at the end of its global route stage ``priego_sde_grt_paths_r18.txt``, the placed top ``priego_sde_place_r18.png`` and the congestion map at the end of its global route stage ``priego_sde_grt_congestion_r18.png`` (written by a scratch run of the same commit at 6 threads, whose global route figures equal r18's).

@@ -26,7 +26,7 @@ Each row names the run and the commit its figure comes from. Main's top is run r
 | plain channel | at most 30 um | 29.76 um | check_floorplan, r26 |
 | top cells (planned 13,000) | 1.5 x 26,000 | 10,497 synthesized | signoff size, r26 sign-off |
 | top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, DRC, LVS, routing, slack, electrical, IR drop, power and lock among them; mutants open under the `tool:` row (below); record written, not compared | r26 sign-off, 3234566 |
-| top setup, slow / hold, fast, at sign-off | at least 0 | +0.361 / +0.003 ns (function and shift modes alike) | r26 sign-off |
+| top setup, slow / hold, fast, at sign-off | at least 0 | +0.361 / +0.003 ns (function and shift modes alike; worst paths in `runs/priego_sde_signoff_paths_r26.txt`) | r26 sign-off |
 | top electrical (slew, load, fanout) and clock slew | signoff | all within their limits; clock pin slew 44.4 ps | r26 sign-off |
 | top IR drop, static, VDD and VSS | 1.5 % | 0.155 % (1.86 mV) | r26 sign-off |
 | top DRC and LVS | signoff | both pass | r26 sign-off |
@@ -61,7 +61,7 @@ Closed:
 - the partition's views against flat timing of r26: no port bit optimistic by more than 0.02 ns (r21 had left u_corr3 up to 0.024 ns optimistic);
 - release 1.0.1 with its hand-off views and the integration note for chip integration.
 
-No script or patch of an earlier ECO or metal change is left outside the flow: the ECO is the flow's `eco` stage, which r26 ran as every layout since r13 did.
+No script or patch of an earlier ECO or metal change is left outside the flow: the ECO is the flow's `eco` stage, which r26 ran.
 
 `make signoff` and `make own-checks` fail unless both levels end SIGNOFF PASS and every own script passes (`scripts/signoff_verdict.sh`). `scripts/flat_timing.sh` fails on any port below budget, any negative slack or any partition input pin over its slew limit; the top's floorplan stops (FLW-0075) if a row runs across a macro.
 
